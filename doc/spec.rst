@@ -423,3 +423,54 @@ The merge performs the access once, then raises ``table_ack`` with
 then ``table_ack`` falls. A write with the load window closed acks with
 ``table_error``; a read waits for a cycle in which lane 0's bank-address stage
 holds no pixel. Control handles strobes and the core reset itself.
+
+Clocking
+--------
+
+Clocks
+~~~~~~
+
+``clk`` (909 ps) runs the pixel pipeline, the line buffers, the response
+banks, the metadata pipe and the core side of control. ``ctrl_clk`` (1,818 ps)
+runs the AXI slave, the registers and the interrupt. It is ``clk`` divided by
+two outside the block with coincident rising edges, so the two are timed as
+one synchronous system: a path between them has one core period. The
+register values reach the shadow copies this way, and the core's events reach
+the control domain as pulses of two core cycles.
+
+The control clock's tree is built to the core tree's insertion delay, so the
+register-to-shadow paths need few hold buffers. The SRAM clock pins hang on
+the register tree.
+
+Resets
+~~~~~~
+
+Each reset port is synchronised in its own domain by a two-flop synchroniser
+with asynchronous clear (``jialing_hdr_reset_sync``), the only flops of the
+block with an asynchronous reset, because ASAP7 has no scan flop with one.
+The core reset then passes one distribution register, so it has a whole cycle
+to spread along the strip; the control reset drives its small domain directly
+and gates the AXI ready outputs, which therefore fall as soon as the port
+falls. All other flops that need a reset use it synchronously.
+
+Clock gating
+~~~~~~~~~~~~
+
+Integrated clock gates (``jialing_hdr_clock_gate`` around
+``ICGx1_ASAP7_75t_L``) sit on the data flops of every pipeline stage, enabled
+by the valid of the beat entering the stage; on the metadata stages' data; on
+the window shift; on each register write group; and on the shadow copies.
+Every enable is ORed with its domain's synchronised reset, so a synchronous
+reset always reaches the flops behind a gate. Valid, sync, frame-state and
+handshake flops stay on the free-running clock. The gates' test enable is
+``scan_en``.
+
+Scan
+~~~~
+
+Full scan with eight chains balanced within one flop, stitched by placement
+after the flops are swapped for scan flops. A chain that crosses from one
+clock to the other passes a lockup latch. The synchronisers are not scanned.
+``scan_in``, ``scan_out`` and ``scan_en`` stand in the RTL, with ``scan_out``
+tied low there, and the sign-off configuration lists them as inserted. The
+``shift`` mode runs both clocks at 10 ns.
