@@ -64,7 +64,8 @@ Gain
 The exposure ratio r (register ``RATIO``) is unsigned with 8 fraction bits,
 from 0x100 (1.0) to 0x1000 (16.0). The gained value of a short pixel is
 ``g(v) = (v * r) >> 8`` (16 bits); a long pixel's gained value is the pixel
-itself. Gained values serve only the cross-exposure comparisons (direction
+itself. With r at most 0x1000 the product fits 24 bits and g(v) 16 bits
+exactly. Gained values serve only the cross-exposure comparisons (direction
 consistency and motion mask) and the fallback radiance. The raw 12-bit values
 travel beside them; the interpolator and the table index use raw values.
 
@@ -376,8 +377,8 @@ window then: entry (row, col) in bits ``(row * WC + col) * 12 +: 12``, with
 WC = 2 RX + 2, row 0 the offset -3 and row 6 the offset +3, column 0 the
 column RX left of lane 0's centre, so lane 0 is column RX and lane 1 column
 RX + 1. Edge extension is already applied. ``window_short`` gives the centre
-tags of lanes 0 and 1, ``window_line_start`` marks output pair 0 of a row and
-``window_frame_start`` pair 0 of row 0.
+tags of lanes 0 and 1, ``window_line_start`` marks output pair 0 of every row
+(row 0 included) and ``window_frame_start`` pair 0 of row 0.
 
 Interpolator to merge (stage 17)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

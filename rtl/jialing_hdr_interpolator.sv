@@ -1,0 +1,27 @@
+// Missing exposure of one lane from its chosen direction, and its long and short pair.
+module jialing_hdr_interpolator
+  import jialing_hdr_pkg::*;
+#(
+  parameter int NUM_DIRECTIONS = 8
+) (
+  input  logic                                      clk,
+  input  logic [$clog2(NUM_DIRECTIONS)-1:0]         choice,
+  input  logic [NUM_DIRECTIONS-1:0][PIXEL_BITS-1:0] interpolated,
+  input  logic [PIXEL_BITS-1:0]                     centre,
+  input  logic                                      centre_short,
+  output logic [PIXEL_BITS-1:0]                     long_value,
+  output logic [PIXEL_BITS-1:0]                     short_value,
+  output logic                                      short_tag
+);
+
+  logic [PIXEL_BITS-1:0] missing;
+
+  assign missing = interpolated[choice];
+
+  always_ff @(posedge clk) begin
+    long_value <= centre_short ? missing : centre;
+    short_value <= centre_short ? centre : missing;
+    short_tag <= centre_short;
+  end
+
+endmodule
