@@ -66,7 +66,7 @@ rule                                minimum
 horizontal blanking (last beat of   RX/2 cycles (7 at N = 8): the next
 a line to the next line start)      line start may come in the cycle after
                                     the last internal beat
-vertical blanking (last line start  3 P + W/2 + RX/2 + 27 cycles, P the
+vertical blanking (last line start  3 P + W/2 + RX/2 + 26 cycles, P the
 to the next frame start)            last line period: up to frame done
 line period                         W/2 + RX/2 cycles
 ==================================  ======================================
@@ -88,15 +88,18 @@ Errors
 ------
 
 An error sets its bit in ``IRQ_STATUS`` and ends the current frame at once:
-the input unit issues no more beats for it, so its output stops after the
-beats already in flight. Frame done follows 27 cycles after the last beat
+from the cycle of the error the input unit issues no more beats for it,
+internal ones included, so its output stops after the beats already in
+flight. Frame done (and ``FRAME_DONE``) follows 27 cycles after the last beat
 that was issued. The core then waits for the next frame start.
 
 A frame-start beat is taken only when the core is idle: out of reset and
 sampled at or after the frame-done edge of the last frame. Only then are the
 shadows copied, so settings never change under beats in flight. A frame-start
-beat that finds a frame still running ends that frame in error and is itself
-dropped; the core takes the next frame start after frame done.
+beat that finds a frame still running ends that frame in error (FRAME_SHORT
+or FRAME_EARLY, never LINE_SHORT) and is itself dropped; the core takes the
+next frame start after frame done. A frame-start beat while an ended frame is
+still draining is dropped with FRAME_EARLY.
 
 ==============  =====================================================================
 error           condition
@@ -111,8 +114,8 @@ FRAME_EARLY     a frame-start beat after the H rows but before frame done (durin
                 the flush or while the last beats are in flight)
 ==============  =====================================================================
 
-A line start that comes after H rows, during the flush, is outside a frame and
-is ignored.
+Beats that come after the H rows of a frame, other than a frame start, are
+ignored.
 
 Registers
 ---------
@@ -151,7 +154,8 @@ offset  name            access  reset        fields
 
 Unused bits read 0 and ignore writes. A write whose result (after the byte
 strobes) lies outside a field's range (WIDTH, HEIGHT, RATIO) completes with
-SLVERR and no effect. Writes to ID and STATUS, and any access to an address
+SLVERR and no effect. The range is checked on the field's value after the
+strobes, so bits outside the field play no part. Writes to ID and STATUS, and any access to an address
 that is not in the map, complete with SLVERR and no effect; such reads return
 0. Byte strobes apply to every register; a byte whose strobe is low keeps its
 value.
@@ -167,9 +171,9 @@ request bit then clears and ``UPDATE_DONE`` is set. Writing 1 to the request
 bit while it is set has no effect; writing 0 never clears it.
 
 A control reset sets ``STATUS.reset_pending``. At the next frame start without
-a request the core takes the reset values (so it is disabled) and the flag
-clears. A request set before that frame start wins, since it carries the
-complete new configuration.
+a request the core takes the reset values (so it is disabled). A request set
+before that frame start wins, since it carries the complete new
+configuration. Either take clears the flag.
 
 A core reset clears the shadow copies to the reset values, so the core is
 disabled afterwards while the registers keep what software wrote.
@@ -194,7 +198,8 @@ accepted frame start to its frame-done event.
 
 * A write inside the load window goes to both lanes' copies and completes
   with OKAY. A write outside it, or with ``axi_wstrb`` other than 0xF,
-  completes with SLVERR and no effect.
+  completes with SLVERR and no effect. The range is checked on the field's value after the
+strobes, so bits outside the field play no part.
 * A read is served from lane 0's copy in a cycle in which the lookup stage is
   idle, so it can wait up to one line. It completes with OKAY and the entry.
 * While the core is in reset every table access completes at once with SLVERR

@@ -12,9 +12,9 @@ The response table follows "Comparametric HDR Imaging for Digital Eye Glass,
 Wearable Cameras, and Sousveillance", section II (the comparametric camera
 response and its bilinear interpolation). Its quadtree compression and tone
 mapping are not used. Ports, registers, errors and reset behaviour are in
-"Jialing-HDR interface" (``doc/interface.rst``). This document gives the
+"Jialing-HDR interface". This document gives the
 function bit by bit, the pipeline, the floorplan and the clocking. The
-reference model in ``model/`` follows it exactly.
+reference model follows it exactly.
 
 Sizing parameter
 ----------------
@@ -260,7 +260,7 @@ the last input line period (from the line start of row H - 2 to that of row
 H - 1). The flush reads the buffered rows and writes none. The next
 ``pix_in_frame_start`` must be sampled at or after frame done (FRAME_EARLY
 otherwise), so the minimum vertical blanking, from the last line start, is
-3 P + W/2 + RX/2 + 27 cycles.
+3 P + W/2 + RX/2 + 26 cycles.
 
 Latency
 ~~~~~~~
