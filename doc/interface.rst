@@ -81,8 +81,8 @@ Metadata
 
 A beat sampled on ``meta_in_*`` at edge t appears on ``meta_out_*`` for
 sampling at edge t + 4, exactly. The pipe has no other behaviour: it does not
-look at the pixel stream, and ``meta_out_data`` holds its last value while
-``meta_out_valid`` is low.
+look at the pixel stream, and outside a core reset ``meta_out_data`` holds its
+last value while ``meta_out_valid`` is low.
 
 Errors
 ------
@@ -213,11 +213,16 @@ receives SLVERR until frame done.
 AXI behaviour
 ~~~~~~~~~~~~~
 
-The slave takes one write and one read at a time. ``axi_awready`` and
-``axi_wready`` are high while no write is in progress and the control domain
-is out of reset; AW and W may come in either order or together. The write is
-performed once both are held, and B follows. ``axi_arready`` is high while no
-read is in progress and the control domain is out of reset.
+The slave takes one write and one read at a time. ``axi_awready`` is high
+while the slave holds no write address and no write response is waiting,
+``axi_wready`` likewise for write data, and both only while the control
+domain is out of reset; AW and W may come in either order or together. A
+register write is performed at the first control edge after both are held,
+and ``axi_bvalid`` rises at that edge. ``axi_arready`` is high while no read is
+in progress and the control domain is out of reset. A register read takes its
+data at the edge that accepts it. A table access found with the core in reset
+(a read when it is accepted, a write when it is performed) completes with
+SLVERR and read data 0.
 
 * A register read returns the value before any write that is performed in the
   same cycle as the read is accepted.
