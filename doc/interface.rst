@@ -204,7 +204,8 @@ strobes, so bits outside the field play no part.
   idle, so it can wait up to one line. It completes with OKAY and the entry.
 * While the core is in reset every table access completes at once with SLVERR
   and no effect (read data 0). An access still pending when the core reset
-  asserts completes with SLVERR as well.
+  asserts completes with SLVERR as well; a write that reached the banks in
+  that cycle may have taken effect.
 
 Write the table after frame done and before the next frame start, or while
 the core is disabled. A load started at the last input beat of a frame

@@ -218,7 +218,8 @@ Each lane has its own copy of the table in four banks of 256 x 32
 ``(a >> 1) * 16 + (b >> 1)``, so the four corners of every cell fall in four
 different banks and each lane reads all four in one cycle. Where a = 31 the
 corner a + 1 would be index 32; its weight is 0, and the bank reads word
-(15, b >> 1) in its place (b likewise).
+(15, b >> 1) in its place (b likewise). That word differs from T[a1][b] but
+its weight is 0, so the result is the same.
 
 Output
 ------
@@ -378,7 +379,8 @@ WC = 2 RX + 2, row 0 the offset -3 and row 6 the offset +3, column 0 the
 column RX left of lane 0's centre, so lane 0 is column RX and lane 1 column
 RX + 1. Edge extension is already applied. ``window_short`` gives the centre
 tags of lanes 0 and 1, ``window_line_start`` marks output pair 0 of every row
-(row 0 included) and ``window_frame_start`` pair 0 of row 0.
+(row 0 included) and ``window_frame_start`` pair 0 of row 0. Syncs mean nothing while the valid
+beside them is low, here and at the later hand-offs.
 
 Interpolator to merge (stage 17)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
