@@ -68,7 +68,8 @@ a line to the next line start)      line start may come in the cycle after
                                     the last internal beat
 vertical blanking (last line start  3 P + W/2 + RX/2 + 26 cycles, P the
 to the next frame start)            last line period: up to frame done
-line period                         W/2 + RX/2 cycles
+line period                         W/2 + RX/2 cycles, and at most
+                                    2^20 - 1 cycles
 ==================================  ======================================
 
 The output carries H rows of W/2 beats, each row in consecutive cycles. Every
@@ -91,7 +92,8 @@ An error sets its bit in ``IRQ_STATUS`` and ends the current frame at once:
 from the cycle of the error the input unit issues no more beats for it,
 internal ones included, so its output stops after the beats already in
 flight. Frame done (and ``FRAME_DONE``) follows 27 cycles after the last beat
-that was issued. The core then waits for the next frame start.
+that was issued, and never less than 4 cycles after the offending beat. The
+core then waits for the next frame start.
 
 A frame-start beat is taken only when the core is idle: out of reset and
 sampled at or after the frame-done edge of the last frame. Only then are the
@@ -193,7 +195,8 @@ Response table access
 The table is not double-buffered. The load window is open (``STATUS
 .table_open``) while the core is out of reset and no frame is active: from
 the frame-done event of the last frame started to the next accepted frame
-start, and at any time while the core is disabled. A frame is active from its
+start (it closes three core cycles after that frame start is sampled), and at
+any time while the core is disabled. A frame is active from its
 accepted frame start to its frame-done event.
 
 * A write inside the load window goes to both lanes' copies and completes

@@ -17,6 +17,7 @@ COST_LINES = ((0, 0), (0, -2), (0, 2), (-1, 0), (1, 0))
 MIN_DIRECTIONS = 4
 MAX_DIRECTIONS = 12
 PIPE_CYCLES = 27          # west port sample to east port sample
+ERROR_DONE_CYCLES = 4     # least time from an offending beat to frame done
 ROW_REACH = 3
 TABLE_SIZE = 32
 
@@ -534,7 +535,7 @@ class JialingHdr:
         length = self.line_length(frame)
         last = max(min(start + length - 1, cycle - 1)
                    for start in frame.line_starts if start < cycle)
-        frame.done = last + PIPE_CYCLES
+        frame.done = max(last + PIPE_CYCLES, cycle + ERROR_DONE_CYCLES)
         self.irq_status |= ERROR_BITS[error]
         self.event(cycle, "error", error)
 
