@@ -5,16 +5,11 @@ package jialing_hdr_pkg;
   localparam int RADIANCE_BITS = 20;
   localparam int CONF_BITS = 12;
   localparam int COST_BITS = 15;
-  localparam int PAIR_BITS = 12;
-  localparam int ROW_BITS = 14;
-  localparam int MAX_DIRECTIONS = 12;
 
   // Stage numbers of the pixel pipeline, counted from the west port register
-  localparam int STAGE_WINDOW = 8;
   localparam int STAGE_INTERP = 17;
   localparam int STAGE_MERGE = 24;
-  localparam int STAGE_PORT = 26;
-  localparam int PIPE_CYCLES = STAGE_PORT + 1;
+  localparam int PIPE_CYCLES = 27;
 
   // CANDIDATE TABLES
   // Row pair: dy is always 2, so only dx is listed.
