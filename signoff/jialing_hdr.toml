@@ -4,8 +4,8 @@ related_clocks = [["clk", "ctrl_clk"]]
 
 [files]
 synth = "build/synth/jialing_hdr.v"
-def = "build/flow/results/jialing_hdr/base/final.def"
-gds = "build/flow/results/jialing_hdr/base/6_final.gds"
+def = "build/flow/results/asap7/jialing_hdr/base/6_final.def"
+gds = "build/flow/results/asap7/jialing_hdr/base/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,107 @@
+FLOW_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+FLOW_PROJECT_DIR := $(abspath $(dir $(FLOW_MAKEFILE))/..)
+include $(FLOW_PROJECT_DIR)/tools/pnr.mk
+
+FLOW_WORK ?= $(FLOW_PROJECT_DIR)/build/flow
+FLOW_NETLIST ?= $(FLOW_PROJECT_DIR)/build/synth/jialing_hdr.v
+FLOW_SDC ?= $(FLOW_PROJECT_DIR)/build/synth/jialing_hdr.sdc
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/jialing_hdr/base
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS = 8
+
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(FLOW_PLATFORM)/lef/fakeram7_2048x39.lef \
+            $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4
+# has no scan twin, and repair keeps to LVT and SLVT.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+# The synthesized netlist is copied in as the stock flow's synthesis result,
+# and -o keeps make from running synthesis again.
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_PROJECT_DIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
+	SDC_FILE=$(FLOW_SDC) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(PNR_FLOW_VARS) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place image check_floorplan test_check_floorplan
+
+floorplan: $(FLOW_WORK)/floorplan.inputs
+	$(FLOW_ORFS) floorplan
+
+place: floorplan $(FLOW_WORK)/place.inputs $(FLOW_WORK)/place_report.inputs
+	$(FLOW_ORFS) place
+	$(MAKE) -f $(FLOW_MAKEFILE) image
+
+image: $(FLOW_WORK)/layout.png
+
+check_floorplan:
+	python3 $(FLOW_PROJECT_DIR)/scripts/check_floorplan.py \
+	    --def $(PLACED_DEF) \
+	    --config $(FLOW_PROJECT_DIR)/flow/config.mk \
+	    --outline $(FLOW_WORK)/outline.mk \
+	    --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	    $(addprefix --lef ,$(FLOW_LEFS))
+
+# The bad case has a line-buffer macro turned the wrong way and a pin on the
+# south edge, and the check must fail on both.
+FLOW_BAD_CASE = $(FLOW_PROJECT_DIR)/tests/cases/check_floorplan
+
+test_check_floorplan:
+	mkdir -p $(FLOW_WORK)
+	! python3 $(FLOW_PROJECT_DIR)/scripts/check_floorplan.py \
+	    --def $(FLOW_BAD_CASE)/placed.def \
+	    --config $(FLOW_PROJECT_DIR)/flow/config.mk \
+	    --outline $(FLOW_BAD_CASE)/outline.mk \
+	    --netlist $(FLOW_BAD_CASE)/netlist.v \
+	    $(addprefix --lef ,$(FLOW_LEFS)) > $(FLOW_WORK)/check_floorplan_case.log
+	grep -F -x -f $(FLOW_BAD_CASE)/expected.txt $(FLOW_WORK)/check_floorplan_case.log
+
+# SYNTHESIS RESULT
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+	mkdir -p $(@D)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	cp $< $@
+
+# OUTLINE
+$(FLOW_WORK)/outline.mk: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_PROJECT_DIR)/scripts/floorplan.py
+	python3 $(FLOW_PROJECT_DIR)/scripts/floorplan.py --netlist $< \
+	    $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(FLOW_LEFS))) \
+	    --out $@ | tee $(FLOW_WORK)/outline.log
+
+# STAGE INPUTS
+# A changed hook removes the databases from its stage on, so that the stock
+# flow starts again there. It follows the other hooks itself.
+$(FLOW_WORK)/floorplan.inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
+		$(FLOW_WORK)/outline.mk $(FLOW_PROJECT_DIR)/flow/config.mk \
+		$(FLOW_PROJECT_DIR)/flow/pin_order.tcl $(FLOW_PROJECT_DIR)/flow/scan_swap.tcl \
+		$(FLOW_PROJECT_DIR)/flow/flow.mk $(FLOW_PROJECT_DIR)/tools/pnr.mk
+	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	touch $@
+
+$(FLOW_WORK)/place.inputs: $(FLOW_WORK)/floorplan.inputs $(FLOW_PROJECT_DIR)/flow/scan_stitch.tcl
+	rm -f $(FLOW_RESULTS)/3_*
+	touch $@
+
+$(FLOW_WORK)/place_report.inputs: $(FLOW_WORK)/place.inputs $(FLOW_PROJECT_DIR)/flow/place.tcl
+	rm -f $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.*
+	touch $@
+
+# PICTURE
+$(FLOW_WORK)/layout.png: $(PLACED_DEF) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
+	LAYOUT_LEFS='$(FLOW_LEFS)' LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl

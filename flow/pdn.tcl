@@ -1,0 +1,30 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M8 runs along the rails, so a stack from a rail straight to M9 would short
+# to every M8 strap of the other net above it. The rails are fed through M5
+# straps instead. Their stacks to M8 pass V6, whose cuts need 0.34 um in x.
+set top_pitch 5.4
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $top_pitch -offset 1.35
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $top_pitch -offset 1.35
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACROS
+# All SRAMs lie on their side, so their M4 supply pins run north-south under
+# the M8 straps, and at a 5.4 um pitch each net has a strap over every macro.
+# The grid's halo stays inside the rows' halo, so that the rails next to a
+# macro keep their M5 straps.
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells {fakeram7_2048x39 fakeram7_256x32} -halo 0.54
+add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch {0.34 0.114}

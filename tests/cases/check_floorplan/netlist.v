@@ -1,0 +1,22 @@
+module jialing_hdr ();
+  fakeram7_2048x39 \u_front.u_line_buffer.g_slot[0].u_even.u_macro ();
+  fakeram7_2048x39 \u_front.u_line_buffer.g_slot[0].u_odd.u_macro ();
+  fakeram7_2048x39 \u_front.u_line_buffer.g_slot[1].u_even.u_macro ();
+  fakeram7_2048x39 \u_front.u_line_buffer.g_slot[1].u_odd.u_macro ();
+  fakeram7_2048x39 \u_front.u_line_buffer.g_slot[2].u_even.u_macro ();
+  fakeram7_2048x39 \u_front.u_line_buffer.g_slot[2].u_odd.u_macro ();
+  fakeram7_2048x39 \u_front.u_line_buffer.g_slot[3].u_even.u_macro ();
+  fakeram7_2048x39 \u_front.u_line_buffer.g_slot[3].u_odd.u_macro ();
+  fakeram7_2048x39 \u_front.u_line_buffer.g_slot[4].u_even.u_macro ();
+  fakeram7_2048x39 \u_front.u_line_buffer.g_slot[4].u_odd.u_macro ();
+  fakeram7_2048x39 \u_front.u_line_buffer.g_slot[5].u_even.u_macro ();
+  fakeram7_2048x39 \u_front.u_line_buffer.g_slot[5].u_odd.u_macro ();
+  fakeram7_256x32 \u_merge.g_lane[0].g_bank[0].u_bank.u_macro ();
+  fakeram7_256x32 \u_merge.g_lane[0].g_bank[1].u_bank.u_macro ();
+  fakeram7_256x32 \u_merge.g_lane[0].g_bank[2].u_bank.u_macro ();
+  fakeram7_256x32 \u_merge.g_lane[0].g_bank[3].u_bank.u_macro ();
+  fakeram7_256x32 \u_merge.g_lane[1].g_bank[0].u_bank.u_macro ();
+  fakeram7_256x32 \u_merge.g_lane[1].g_bank[1].u_bank.u_macro ();
+  fakeram7_256x32 \u_merge.g_lane[1].g_bank[2].u_bank.u_macro ();
+  fakeram7_256x32 \u_merge.g_lane[1].g_bank[3].u_bank.u_macro ();
+endmodule
