@@ -35,8 +35,8 @@ Sensor timing
 
 * The front end must deliver each line as W/2 beats in consecutive cycles.
   A gap inside a line ends the frame with LINE_SHORT.
-* The horizontal blanking must be at least RX/2 cycles (7 at the planned
-  NUM_DIRECTIONS of 8), and the vertical blanking must reach the frame-done
+* The horizontal blanking must be at least RX/2 cycles (7 at the chosen
+  NUM_DIRECTIONS of 7), and the vertical blanking must reach the frame-done
   event of the last frame (3 line periods plus W/2 + RX/2 + 26 cycles from
   the last line start).
 * The Bayer pipe receives every pixel exactly 3 line periods plus D cycles

@@ -63,7 +63,7 @@ disabled or in reset.
 ==================================  ======================================
 rule                                minimum
 ==================================  ======================================
-horizontal blanking (last beat of   RX/2 cycles (7 at N = 8): the next
+horizontal blanking (last beat of   RX/2 cycles (7 at N = 7): the next
 a line to the next line start)      line start may come in the cycle after
                                     the last internal beat
 vertical blanking (last line start  3 P + W/2 + RX/2 + 26 cycles, P the
@@ -74,7 +74,7 @@ line period                         W/2 + RX/2 cycles, and at most
 
 The output carries H rows of W/2 beats, each row in consecutive cycles. Every
 pixel leaves exactly 3 P' + D cycles after it entered, with D = RX/2 + 27 (34
-at N = 8), as "Jialing-HDR specification", section Latency, defines. The
+at N = 7), as "Jialing-HDR specification", section Latency, defines. The
 throughput is two pixels per cycle within a line.
 
 Metadata

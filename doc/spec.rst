@@ -22,7 +22,9 @@ Sizing parameter
 ``NUM_DIRECTIONS`` (N) on the top module sets the number of candidate
 directions, from 4 to 12. It moves the window width, the direction estimator
 and the latency. It is set from the first synthesis and placement so that the
-placed cell count comes nearest 50,000 (see ``runs/``).
+placed cell count before the clock tree comes nearest 50,000: N = 8 placed
+54,829 cells and N = 7 placed 50,543, so the top's default is 7. The run
+table in ``runs/`` holds the counts.
 
 Image and exposure pattern
 --------------------------
@@ -272,7 +274,7 @@ a flushed row, of the flush line that produces it) and
 
     D = RX/2 + 27
 
-cycles, 34 at N = 8. The bench measures D on every pixel. Latency counts from
+cycles, 34 at N = 7. The bench measures D on every pixel. Latency counts from
 the clock edge that samples a beat at the west port to the edge that samples
 the output beat at the east port.
 

@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import jialing_hdr_model as model  # noqa: E402
 from jialing_hdr_model import Operation, Settings  # noqa: E402
 
-NUM_DIRECTIONS = 8
+NUM_DIRECTIONS = 7
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 LEAD_IN = 16              # idle cycles before the first frame start
 MARGIN = 64               # distance of AXI operations from frame events

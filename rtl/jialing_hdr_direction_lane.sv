@@ -2,7 +2,7 @@
 module jialing_hdr_direction_lane
   import jialing_hdr_pkg::*;
 #(
-  parameter int NUM_DIRECTIONS = 8,
+  parameter int NUM_DIRECTIONS = 7,
   parameter int LANE = 0
 ) (
   input  logic [15:9]                                           stage_clk,

@@ -2,7 +2,7 @@
 module jialing_hdr_front
   import jialing_hdr_pkg::*;
 #(
-  parameter int NUM_DIRECTIONS = 8,
+  parameter int NUM_DIRECTIONS = 7,
   localparam int RX = reach(NUM_DIRECTIONS),
   localparam int WINDOW_BITS = 7 * (2 * RX + 2) * PIXEL_BITS
 ) (

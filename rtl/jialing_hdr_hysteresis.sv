@@ -1,6 +1,6 @@
 // Choice of both lanes of a pair, preferring the left neighbour's direction.
 module jialing_hdr_hysteresis #(
-  parameter int NUM_DIRECTIONS = 8
+  parameter int NUM_DIRECTIONS = 7
 ) (
   input  logic                              clk,
   input  logic                              first_pair,

@@ -2,7 +2,7 @@
 module jialing_hdr_interpolator
   import jialing_hdr_pkg::*;
 #(
-  parameter int NUM_DIRECTIONS = 8
+  parameter int NUM_DIRECTIONS = 7
 ) (
   input  logic                                      clk,
   input  logic [$clog2(NUM_DIRECTIONS)-1:0]         choice,

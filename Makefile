@@ -1,0 +1,37 @@
+CONFIG = signoff/jialing_hdr.toml
+PYTHON ?= python3
+
+include tools/synth.mk
+include tools/equiv.mk
+include flow/flow.mk
+
+.PHONY: cases check-cases model-test bench early ci signoff clean
+
+# MODEL AND CASES
+cases:
+	$(PYTHON) model/gen_cases.py
+
+check-cases:
+	$(PYTHON) model/gen_cases.py --check
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# BENCH ON THE RTL
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# CONSTRAINTS AND TAPS ON THE PLACED DESIGN
+early: place
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(PYTHON) scripts/ci.py
+
+# FULL SIGN-OFF
+signoff:
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf build/synth build/flow build/signoff
