@@ -13,6 +13,7 @@ module jialing_hdr_hysteresis #(
 );
 
   localparam int INDEX_BITS = $clog2(NUM_DIRECTIONS);
+  localparam int SLOTS = 2 ** INDEX_BITS;
 
   // The clock is gated by the pair valid, so choice_1 keeps the previous
   // pair's lane 1 choice across idle cycles. Its value after reset is never
@@ -21,10 +22,16 @@ module jialing_hdr_hysteresis #(
   logic                  keep_left;
   logic [INDEX_BITS-1:0] next_choice_0;
   logic [INDEX_BITS-1:0] next_choice_1;
+  logic [SLOTS-1:0]      keep_0_padded;
+  logic [SLOTS-1:0]      keep_1_padded;
 
-  assign keep_previous = !first_pair && keep_0[choice_1];
+  // Unused choice codes never keep, rather than reading past the end of the vector
+  assign keep_0_padded = SLOTS'(keep_0);
+  assign keep_1_padded = SLOTS'(keep_1);
+
+  assign keep_previous = !first_pair && keep_0_padded[choice_1];
   assign next_choice_0 = keep_previous ? choice_1 : best_0;
-  assign keep_left = keep_1[next_choice_0];
+  assign keep_left = keep_1_padded[next_choice_0];
   assign next_choice_1 = keep_left ? next_choice_0 : best_1;
 
   always_ff @(posedge clk) begin

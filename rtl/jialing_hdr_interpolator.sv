@@ -14,9 +14,18 @@ module jialing_hdr_interpolator
   output logic                                      short_tag
 );
 
-  logic [PIXEL_BITS-1:0] missing;
+  localparam int SLOTS = 2 ** $clog2(NUM_DIRECTIONS);
 
-  assign missing = interpolated[choice];
+  logic [SLOTS-1:0][PIXEL_BITS-1:0] padded;
+  logic [PIXEL_BITS-1:0]            missing;
+
+  // Unused choice codes read zero rather than past the end of the vector
+  always_comb begin
+    padded = '0;
+    padded[NUM_DIRECTIONS-1:0] = interpolated;
+  end
+
+  assign missing = padded[choice];
 
   always_ff @(posedge clk) begin
     long_value <= centre_short ? missing : centre;
