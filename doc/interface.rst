@@ -261,7 +261,13 @@ core        n + 3 (the fourth edge)                 synchroniser and one distrib
 
 A beat or AXI request at the edge before is not accepted. The AXI ready
 outputs are low from the cycle in which ``ctrl_rst_n`` falls until the control
-domain accepts again.
+domain accepts again. The core logic is in reset from the second rising edge
+of ``clk`` after ``rst_n`` falls, so ``pix_out_valid`` and ``meta_out_valid``
+are low after that edge.
+
+When both resets rise together the control domain leaves reset one edge
+before the core, so ``CORE_RESET`` reads 1 after power-up; software clears it
+during start-up.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
