@@ -12,32 +12,32 @@ All times are in the ``func`` mode and count from the mean clock arrival at
 the port registers. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every
 output carries 5 fF.
 
-==================  =====  ==========  =========  ======  =========================================
-port                dir    width       clock      edge    budget
-==================  =====  ==========  =========  ======  =========================================
-pix_in_valid        in     1           clk        west    input 320 ps
-pix_in_frame_start  in     1           clk        west    input 320 ps
-pix_in_line_start   in     1           clk        west    input 320 ps
-pix_in_data         in     24          clk        west    input 320 ps; bits 11:0 even column
-meta_in_valid       in     1           clk        west    input 450 ps
-meta_in_data        in     128         clk        west    input 450 ps
-pix_out_valid       out    1           clk        east    output 320 ps
-pix_out_frame_start out    1           clk        east    output 320 ps
-pix_out_line_start  out    1           clk        east    output 320 ps
-pix_out_data        out    40          clk        east    output 320 ps; bits 19:0 even column
-pix_out_conf        out    24          clk        east    output 320 ps; bits 11:0 even column
-meta_out_valid      out    1           clk        east    output 450 ps
-meta_out_data       out    128         clk        east    output 450 ps
-axi_*               both   see below   ctrl_clk   north   900 ps in and out
-irq                 out    1           ctrl_clk   north   output 900 ps
-clk                 in     1                      north   core clock, 1.1 GHz
-ctrl_clk            in     1                      north   control clock, clk / 2, rising edges aligned
-rst_n               in     1                      north   core reset, active low, asynchronous
-ctrl_rst_n          in     1                      north   control reset, active low, asynchronous
-scan_en             in     1                      north   scan shift enable; 0 in func
-scan_in             in     8                      north   scan chain inputs (``shift``, 4.0 ns)
-scan_out            out    8                      north   scan chain outputs (``shift``, 4.0 ns)
-==================  =====  ==========  =========  ======  =========================================
+===================  =====  ==========  =========  ======  =========================================
+port                 dir    width       clock      edge    budget
+===================  =====  ==========  =========  ======  =========================================
+pix_in_valid         in     1           clk        west    input 320 ps
+pix_in_frame_start   in     1           clk        west    input 320 ps
+pix_in_line_start    in     1           clk        west    input 320 ps
+pix_in_data          in     24          clk        west    input 320 ps; bits 11:0 even column
+meta_in_valid        in     1           clk        west    input 450 ps
+meta_in_data         in     128         clk        west    input 450 ps
+pix_out_valid        out    1           clk        east    output 320 ps
+pix_out_frame_start  out    1           clk        east    output 320 ps
+pix_out_line_start   out    1           clk        east    output 320 ps
+pix_out_data         out    40          clk        east    output 320 ps; bits 19:0 even column
+pix_out_conf         out    24          clk        east    output 320 ps; bits 11:0 even column
+meta_out_valid       out    1           clk        east    output 450 ps
+meta_out_data        out    128         clk        east    output 450 ps
+axi_*                both   see below   ctrl_clk   north   900 ps in and out
+irq                  out    1           ctrl_clk   north   output 900 ps
+clk                  in     1                      north   core clock, 1.1 GHz
+ctrl_clk             in     1                      north   control clock, clk / 2, rising edges aligned
+rst_n                in     1                      north   core reset, active low, asynchronous
+ctrl_rst_n           in     1                      north   control reset, active low, asynchronous
+scan_en              in     1                      north   scan shift enable; 0 in func
+scan_in              in     8                      north   scan chain inputs (``shift``, 4.0 ns)
+scan_out             out    8                      north   scan chain outputs (``shift``, 4.0 ns)
+===================  =====  ==========  =========  ======  =========================================
 
 The AXI4-Lite slave has ``axi_awaddr[15:0]``, ``axi_awvalid``,
 ``axi_awready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_wvalid``,
@@ -201,8 +201,7 @@ accepted frame start to its frame-done event.
 
 * A write inside the load window goes to both lanes' copies and completes
   with OKAY. A write outside it, or with ``axi_wstrb`` other than 0xF,
-  completes with SLVERR and no effect. The range is checked on the field's value after the
-strobes, so bits outside the field play no part.
+  completes with SLVERR and no effect.
 * A read is served from lane 0's copy in a cycle in which the lookup stage is
   idle, so it can wait up to one line. It completes with OKAY and the entry.
 * While the core is in reset every table access completes at once with SLVERR

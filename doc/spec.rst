@@ -104,7 +104,7 @@ i      row pair    zigzag
 
 Row pair has no horizontal candidate, since a row holds only one exposure.
 Zigzag has no 45 degree candidate, since (2, 2) keeps the exposure. The
-horizontal reach RX is 2 plus the largest |dx| among the N candidates of
+horizontal reach RX is 2 plus the largest ``|dx|`` among the N candidates of
 either table:
 
 ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
@@ -429,6 +429,72 @@ The merge performs the access once, then raises ``table_ack`` with
 then ``table_ack`` falls. A write with the load window closed acks with
 ``table_error``; a read waits for a cycle in which lane 0's bank-address stage
 holds no pixel. Control handles strobes and the core reset itself.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is W x H with W = 5 H, sized so that the synthesized cells with scan
+flops plus the macros fill 52% of it. ``scripts/floorplan.py`` derives it from
+the netlist and rounds it to whole rows (0.27 um) and sites (0.054 um). The
+trial derivation at N = 7:
+
+====================================  ================
+standard cells, scan flops included   7,610.4 um2
+macros, 12 + 8                        43,452.7 um2
+core area (sum / 0.52)                98,198.2 um2
+height, sqrt(area / 5)                140.14 um, 520 rows: 140.40 um
+width, 5 x height                     13,000 sites: 702.00 um
+starting utilization                  51.8%
+die                                   706.32 x 144.72 um
+====================================  ================
+
+The outline is fixed at RTL freeze from the frozen netlist and never grows
+afterwards.
+
+Macros
+~~~~~~
+
+* The twelve line-buffer macros lie along the south edge, turned so that
+  their 166.6 um side runs east-west, in three rows of four abutted end to end
+  (666.4 um, centred). The south row faces north and the middle row south,
+  across one pin channel of 10.8 um; the top row faces north into the logic
+  band. Slots 0 to 2 fill the west half and 3 to 5 the east half, one slot a
+  row, so each half's address station sits above its own macros. Within a
+  slot the even macro is west of the odd one, with both read-data ends at the
+  middle of the pair, where the even and odd multiplexer sits.
+* The eight response banks lie flat in two groups of four along the north
+  edge, lane 0 west of the centre and lane 1 east, pins facing south onto the
+  merge logic. Standing upright they split the centre of the band, and the
+  first placement lost 95 ps there.
+* Every macro has a 1.08 um halo.
+
+Logic band
+~~~~~~~~~~
+
+The band above the macros runs the full length: input at the west end,
+output at the east end, and line-buffer control, window, direction,
+interpolator and merge at the centre. The register file is fenced in the
+60 um gap between the bank groups, below the AXI pins. The metadata pipe's
+four stages are fenced along the north side near x = 0, W/3, 2W/3 and W.
+
+Pins
+~~~~
+
+Pixel and metadata inputs are on the west edge and their outputs on the east
+edge, on M4; AXI, interrupt, clocks, resets and scan are on the north edge, on
+M5. The south edge has no pins. ``flow/pin_order.tcl`` holds the order as a
+table, and the flow stops if a port is missing from it.
+
+Power grid
+~~~~~~~~~~
+
+M1 rails, M8 and M9 straps over the whole block (1.6 um wide, 5.4 um pitch),
+with narrow M5 straps carrying the rails up, since a straight via stack would
+short the other net's M8 straps. The macros join M8 directly from their M4
+supply pins. Signals use M2 to M7.
 
 Clocking
 --------

@@ -1,0 +1,72 @@
+Run table
+=========
+
+Timing is setup at the slow corner (SS, 0.63 V, 100 C) in the ``func`` mode,
+with 5% derates and 30 ps uncertainty, unless a column says otherwise. Hold,
+overflow and DRC counts come once the clock tree and routing exist. Figures
+at synthesis are the synthesis tool's own layout estimate. SRAM timing rests
+on the typical-only macro views, so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - N
+     - cells
+     - cell area (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - record
+   * - synth-n8
+     - fcd1c7b
+     - synthesis
+     - 8
+     - 50,689
+     - 7,444.3
+     - +12
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - ``trial_size.rst``
+   * - synth-sweep
+     - fcd1c7b
+     - synthesis
+     - 4 to 12
+     - 33,051 to 67,072
+     - 4,995.5 to 9,797.9
+     - +2 to +17
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - ``trial_size.rst``
+   * - place-n8
+     - fcd1c7b
+     - detailed placement
+     - 8
+     - 54,829 placed
+     - n/a
+     - -11.6
+     - -11.6
+     - n/a
+     - n/a
+     - n/a
+     - ``trial_placement.rst``
+   * - place-n7
+     - 4903792
+     - detailed placement
+     - 7
+     - 50,982 placed
+     - 7,972.3
+     - +19.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - ``trial_placement.rst``
