@@ -1,6 +1,7 @@
 CONFIG = signoff/jialing_hdr.toml
 PYTHON ?= python3
 
+include tools/tools.mk
 include tools/synth.mk
 include tools/equiv.mk
 include flow/flow.mk
@@ -19,7 +20,7 @@ model-test:
 
 # BENCH ON THE RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: place

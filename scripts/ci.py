@@ -5,6 +5,7 @@ import time
 
 # Each step is a make target; a step runs only when the steps it needs passed.
 STEPS = [
+    ("tools", "tools", []),
     ("cases", "check-cases", []),
     ("model", "model-test", []),
     ("bench", "bench", []),
