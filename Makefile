@@ -5,6 +5,7 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/equiv.mk
 include flow/flow.mk
+include tools/sim.mk
 
 .PHONY: cases check-cases model-test bench early ci signoff clean
 

@@ -104,4 +104,18 @@ check                       what it holds
                             scan chains and routing layers of the placed design
                             and the flow's settings; its bad input is kept in
                             ``tests/cases/check_floorplan/``
+``scan_shift.py``           every chain of the placed or routed netlist shifts a
+                            walking and an alternating pattern from ``scan_in``
+                            to ``scan_out`` with the traced inversion; eight
+                            chains within one flop of each other, every scan
+                            flop on a chain; fails on a cut chain and on a
+                            falling-edge flop in a chain
+``four_state.py``           the synthesized netlist from all-X in four states:
+                            no control output unknown once reset has acted (AXI
+                            readies at once, other control outputs from the
+                            first control edge, core outputs from the second
+                            core edge), and ID reads back; fails on a register
+                            that reset cannot reach
+``vt_share.py``             SLVT at most 28% of cells (taps, fill and macros not
+                            counted); fails on a copy one cell over the bar
 ==========================  ====================================================

@@ -15,6 +15,12 @@ STEPS = [
     ("early", "early", ["placement"]),
     ("floorplan", "check_floorplan", ["placement"]),
     ("floorplan_fault", "test_check_floorplan", ["placement"]),
+    ("four_state", "four_state", ["synthesis"]),
+    ("four_state_fault", "test_four_state", ["synthesis"]),
+    ("scan_shift", "scan_shift", ["placement"]),
+    ("scan_shift_fault", "test_scan_shift", ["placement"]),
+    ("vt_share", "vt_share", ["placement"]),
+    ("vt_share_fault", "test_vt_share", ["placement"]),
 ]
 
 
