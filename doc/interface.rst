@@ -186,7 +186,10 @@ Interrupt
 ~~~~~~~~~
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It is a
-register on ``ctrl_clk``. A status bit that is set in the same cycle as
+register on ``ctrl_clk``. A core event sets its bit, and ``irq`` rises with
+it, at the first control edge that is at least two core edges after the
+event (for FRAME_DONE, after the frame-done edge). A STATUS read accepted at
+the frame-done edge still shows the frame active. A status bit that is set in the same cycle as
 software clears it stays set.
 
 Response table access
