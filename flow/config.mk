@@ -51,3 +51,33 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The SRAM clock pins are taken off the clock before the tree and hung on it
+# after. Port budgets count from the built tree, so timing is repaired only
+# once the constraints are read again in the hook after it.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_sink_slew 60
+
+# REPAIR
+# The SRAM inputs ask 50 ps of hold at every corner.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pin_access.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/sram_pins.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/sram_pins.tcl
+
+# Decap cells carry M1 shapes and come after the router, so the rows are
+# filled with plain fillers.
+export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl

@@ -33,7 +33,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(PNR_FLOW_VARS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place image check_floorplan test_check_floorplan
+.PHONY: floorplan place image check_floorplan test_check_floorplan cts route final route_image
 
 floorplan: $(FLOW_WORK)/floorplan.inputs
 	$(FLOW_ORFS) floorplan
@@ -43,6 +43,24 @@ place: floorplan $(FLOW_WORK)/place.inputs $(FLOW_WORK)/place_report.inputs
 	$(MAKE) -f $(FLOW_MAKEFILE) image
 
 image: $(FLOW_WORK)/layout.png
+
+# LATER STAGES
+# These start from the placed database as it stands and never run placement
+# again, so a placement that is out of date must be remade with make place.
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+
+cts: $(FLOW_WORK)/cts.inputs
+	$(FLOW_ORFS) cts
+
+route: cts $(FLOW_WORK)/route.inputs
+	$(FLOW_ORFS) route
+
+final: route $(FLOW_WORK)/final.inputs
+	$(FLOW_ORFS) finish
+	$(MAKE) -f $(FLOW_MAKEFILE) route_image
+
+route_image: $(FLOW_WORK)/route.png
 
 check_floorplan:
 	python3 $(FLOW_PROJECT_DIR)/scripts/check_floorplan.py \
@@ -101,7 +119,27 @@ $(FLOW_WORK)/place_report.inputs: $(FLOW_WORK)/place.inputs $(FLOW_PROJECT_DIR)/
 	rm -f $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.*
 	touch $@
 
-# PICTURE
+$(FLOW_WORK)/cts.inputs: $(PLACED_ODB) $(FLOW_PROJECT_DIR)/flow/config.mk \
+		$(FLOW_PROJECT_DIR)/flow/flow.mk $(FLOW_PROJECT_DIR)/tools/pnr.mk \
+		$(FLOW_PROJECT_DIR)/flow/cts.tcl $(FLOW_PROJECT_DIR)/flow/cts_repair.tcl \
+		$(FLOW_PROJECT_DIR)/flow/stage_report.tcl
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	touch $@
+
+$(FLOW_WORK)/route.inputs: $(FLOW_WORK)/cts.inputs $(FLOW_PROJECT_DIR)/flow/route.tcl \
+		$(FLOW_PROJECT_DIR)/flow/pin_access.tcl $(FLOW_PROJECT_DIR)/flow/sram_pins.tcl
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	touch $@
+
+$(FLOW_WORK)/final.inputs: $(FLOW_WORK)/route.inputs $(FLOW_PROJECT_DIR)/flow/final.tcl
+	rm -f $(FLOW_RESULTS)/6_*
+	touch $@
+
+# PICTURES
 $(FLOW_WORK)/layout.png: $(PLACED_DEF) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
 	LAYOUT_LEFS='$(FLOW_LEFS)' LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
+
+$(FLOW_WORK)/route.png: $(FINAL_DEF) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
+	LAYOUT_LEFS='$(FLOW_LEFS)' LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
