@@ -32,8 +32,9 @@ First review
      - high
      - Valid, sync, state and handshake flops on the free clock; gates on data
        only; every enable ORed with its domain's reset.
-     - bench ``meta`` (isolated beats, reset in a bubble), four-state check
-       in ``reset_x``
+     - bench ``interface`` (isolated pixel and metadata beats, a core reset
+       in a bubble) and the unknown-output check of every run; own four-state
+       netlist check
    * - R3
      - Table reload during core reset: AW and W accepted, B held, deadlock.
      - high
@@ -57,7 +58,8 @@ First review
      - high
      - A candidate table per pattern, every candidate with a same-colour tap
        pair of the other exposure.
-     - model ``test_candidate_taps`` at N = 4, 8, 12; bench ``directions``
+     - model ``test_candidate_taps`` and ``test_edge_reconstruction`` at
+       N = 4, 8, 12; bench ``directions``
    * - R7
      - A frame start in the middle of a multi-word update runs a frame with a
        half-new noise table.
@@ -75,7 +77,7 @@ First review
      - medium
      - The interface states the first accepting edge of each domain (n + 2
        control, n + 3 core).
-     - bench ``core_reset``, ``ctrl_reset``
+     - bench ``core_reset``, ``control_reset``
    * - R10
      - Without an end-of-line flush the last three pairs of a row leave one
        horizontal blanking late.
@@ -113,8 +115,8 @@ Second review
      - high
      - No toggle crosses: every core-to-control event is a pulse of exactly
        two core cycles or a level, with no stored copy to compare.
-     - bench ``core_reset`` and ``ctrl_reset`` (resets with and without an
-       update taken before)
+     - bench ``core_reset`` and ``control_reset`` (each reset alone after
+       updates were taken)
    * - S3
      - The request bit set by control reset lets the core take a half-written
        configuration.
@@ -122,7 +124,7 @@ Second review
      - The request bit resets to 0; a separate reset-pending flag disables the
        core at the next frame start; writes to shadowed registers while a
        request is pending get SLVERR.
-     - bench ``ctrl_reset``, ``update``
+     - bench ``control_reset``, ``update``, ``interface``
    * - S4
      - Idle cycles inside a line move the window and break the fixed latency.
      - medium

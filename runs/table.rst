@@ -70,3 +70,15 @@ on the typical-only macro views, so every slack here is an estimate.
      - n/a
      - n/a
      - ``trial_placement.rst``
+   * - route-1
+     - 18d4cde
+     - detailed route, GDS, full sign-off
+     - 7
+     - 65,055 placed (60,468 after the tree)
+     - n/a
+     - +22.9 at global route; not extracted
+     - 0 at global route
+     - +25.5 SS, +10.1 FF at global route
+     - 74 tracks on 71 edges
+     - 0 router; 1,100 open SRAM nets
+     - ``first_route.rst``
