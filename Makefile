@@ -20,7 +20,8 @@ model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 # BENCH ON THE RTL
-bench:
+# The sign-off configuration names the derived SRAM views, so they are built first.
+bench: $(FLOW_VIEW_LEFS)
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
@@ -32,7 +33,7 @@ ci:
 	$(PYTHON) scripts/ci.py
 
 # FULL SIGN-OFF
-signoff:
+signoff: $(FLOW_VIEW_LEFS)
 	signoff run $(CONFIG)
 
 clean:

@@ -13,8 +13,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
 # MACROS
-FLOW_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
-                  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+# The floorplan turns every SRAM on its side, so the router reads views with
+# access at the pins (scripts/sram_view.py). Their timing views are the kit's.
+FLOW_MACRO_LEFS = $(FLOW_PROJECT_DIR)/build/views/fakeram7_2048x39.lef \
+                  $(FLOW_PROJECT_DIR)/build/views/fakeram7_256x32.lef
 FLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
                   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS = $(FLOW_MACRO_LEFS)
@@ -68,11 +70,8 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pin_access.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/sram_pins.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
-export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/sram_pins.tcl
 
 # Decap cells carry M1 shapes and come after the router, so the rows are
 # filled with plain fillers.

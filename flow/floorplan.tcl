@@ -66,8 +66,38 @@ proc pin_side {inst} {
   return [expr {$y > 0 ? "north" : "south"}]
 }
 
+# Offset from a coordinate to the next track of a layer, in database units.
+proc track_offset {block layer_name direction value} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  if {$direction eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  return [list [expr {($origin - $value) % $step}] $step]
+}
+
+# The turned pins can only be reached by a V4 from M5, so each macro is moved
+# up to one track pitch east and north until its pins sit on the M4 and M5
+# tracks. Where that would leave the core, it moves back by a pitch instead.
 proc place_at {inst x y orientation side} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set pin [[$inst findITerm clk] getBBox]
+  lassign [track_offset $block M5 x [expr {([$pin xMin] + [$pin xMax]) / 2}]] dx step_x
+  lassign [track_offset $block M4 y [expr {([$pin yMin] + [$pin yMax]) / 2}]] dy step_y
+  set box [$inst getBBox]
+  if {[$box xMax] + $dx > [$core xMax]} {
+    set dx [expr {$dx - $step_x}]
+  }
+  if {[$box yMax] + $dy > [$core yMax]} {
+    set dy [expr {$dy - $step_y}]
+  }
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -orientation $orientation -exact \
+    -location [list [expr {$x + $dx / double($dbu)}] [expr {$y + $dy / double($dbu)}]]
   $inst setPlacementStatus FIRM
   if {[pin_side $inst] ne $side} {
     error "[plain_name $inst]: pins face [pin_side $inst], not $side"
@@ -112,9 +142,11 @@ proc free_top {block left right core_top halo} {
 # Slots 0-2 fill the west half and 3-5 the east half, one slot a row, so each
 # half's address station sits above its own macros. Within a slot the even
 # macro is west of the odd one, both with their read data ends at the middle
-# of the pair, where the even and odd multiplexer sits.
+# of the pair, where the even and odd multiplexer sits. Neighbours stand one
+# track pitch apart, so that each can move onto the tracks on its own.
 set line_buffer_length 166.6
 set line_buffer_depth 20.33
+set track_pitch 0.048
 
 # The channel serves eight macros. About 1,500 hold buffers at five an input
 # and four read stations take some 150 um2, under 1 um of rows at 25%, and the
@@ -123,7 +155,7 @@ set pin_channel 10.8
 
 set stack_left [snap [expr {$core_centre - 2 * $line_buffer_length}] $core_left $site_width]
 set channel_top [snap [expr {$core_bottom + $line_buffer_depth + $pin_channel}] $core_bottom $row_height]
-set row_bottom [list $core_bottom $channel_top [expr {$channel_top + $line_buffer_depth}]]
+set row_bottom [list $core_bottom $channel_top [expr {$channel_top + $line_buffer_depth + $track_pitch}]]
 set row_side {north south north}
 set orientation [dict create \
   north,even MYR90 north,odd R270 \
@@ -137,7 +169,7 @@ foreach inst [instances_of $block fakeram7_2048x39] {
   set row [expr {$slot % 3}]
   set column [expr {2 * ($slot / 3) + ($parity eq "odd")}]
   set side [lindex $row_side $row]
-  set x [expr {$stack_left + $column * $line_buffer_length}]
+  set x [expr {$stack_left + $column * ($line_buffer_length + $track_pitch)}]
   place_at $inst $x [lindex $row_bottom $row] [dict get $orientation $side,$parity] $side
   incr placed
 }

@@ -10,12 +10,13 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS = 8
 
+FLOW_VIEWS = $(FLOW_PROJECT_DIR)/build/views
+FLOW_VIEW_LEFS = $(FLOW_VIEWS)/fakeram7_2048x39.lef $(FLOW_VIEWS)/fakeram7_256x32.lef
 FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
             $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
             $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
             $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-            $(FLOW_PLATFORM)/lef/fakeram7_2048x39.lef \
-            $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef
+            $(FLOW_VIEW_LEFS)
 
 # The platform sets its own list, so ours goes on the command line. DFFHQx4
 # has no scan twin, and repair keeps to LVT and SLVT.
@@ -62,7 +63,7 @@ final: route $(FLOW_WORK)/final.inputs
 
 route_image: $(FLOW_WORK)/route.png
 
-check_floorplan:
+check_floorplan: $(FLOW_VIEW_LEFS)
 	python3 $(FLOW_PROJECT_DIR)/scripts/check_floorplan.py \
 	    --def $(PLACED_DEF) \
 	    --config $(FLOW_PROJECT_DIR)/flow/config.mk \
@@ -70,11 +71,12 @@ check_floorplan:
 	    --netlist $(FLOW_RESULTS)/1_2_yosys.v \
 	    $(addprefix --lef ,$(FLOW_LEFS))
 
-# The bad case has a line-buffer macro turned the wrong way and a pin on the
-# south edge, and the check must fail on both.
+# The bad case has a line-buffer macro turned the wrong way, a pin on the
+# south edge and its SRAM pins off the tracks, and the check must fail on all
+# three.
 FLOW_BAD_CASE = $(FLOW_PROJECT_DIR)/tests/cases/check_floorplan
 
-test_check_floorplan:
+test_check_floorplan: $(FLOW_VIEW_LEFS)
 	mkdir -p $(FLOW_WORK)
 	! python3 $(FLOW_PROJECT_DIR)/scripts/check_floorplan.py \
 	    --def $(FLOW_BAD_CASE)/placed.def \
@@ -95,8 +97,13 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	cp $< $@
 
+# SRAM VIEWS
+$(FLOW_VIEWS)/%.lef: $(FLOW_PLATFORM)/lef/%.lef $(FLOW_PROJECT_DIR)/scripts/sram_view.py
+	mkdir -p $(@D)
+	python3 $(FLOW_PROJECT_DIR)/scripts/sram_view.py --lef $< --out $@
+
 # OUTLINE
-$(FLOW_WORK)/outline.mk: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_PROJECT_DIR)/scripts/floorplan.py
+$(FLOW_WORK)/outline.mk: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_PROJECT_DIR)/scripts/floorplan.py $(FLOW_VIEW_LEFS)
 	python3 $(FLOW_PROJECT_DIR)/scripts/floorplan.py --netlist $< \
 	    $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(FLOW_LEFS))) \
 	    --out $@ | tee $(FLOW_WORK)/outline.log
@@ -105,8 +112,9 @@ $(FLOW_WORK)/outline.mk: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_PROJECT_DIR)/scripts
 # A changed hook removes the databases from its stage on, so that the stock
 # flow starts again there. It follows the other hooks itself.
 $(FLOW_WORK)/floorplan.inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
-		$(FLOW_WORK)/outline.mk $(FLOW_PROJECT_DIR)/flow/config.mk \
+		$(FLOW_WORK)/outline.mk $(FLOW_PROJECT_DIR)/flow/config.mk $(FLOW_VIEW_LEFS) \
 		$(FLOW_PROJECT_DIR)/flow/pin_order.tcl $(FLOW_PROJECT_DIR)/flow/scan_swap.tcl \
+		$(FLOW_PROJECT_DIR)/flow/floorplan.tcl \
 		$(FLOW_PROJECT_DIR)/flow/flow.mk $(FLOW_PROJECT_DIR)/tools/pnr.mk
 	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	touch $@
@@ -126,8 +134,7 @@ $(FLOW_WORK)/cts.inputs: $(PLACED_ODB) $(FLOW_PROJECT_DIR)/flow/config.mk \
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	touch $@
 
-$(FLOW_WORK)/route.inputs: $(FLOW_WORK)/cts.inputs $(FLOW_PROJECT_DIR)/flow/route.tcl \
-		$(FLOW_PROJECT_DIR)/flow/pin_access.tcl $(FLOW_PROJECT_DIR)/flow/sram_pins.tcl
+$(FLOW_WORK)/route.inputs: $(FLOW_WORK)/cts.inputs $(FLOW_PROJECT_DIR)/flow/route.tcl
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	touch $@
 
@@ -136,10 +143,10 @@ $(FLOW_WORK)/final.inputs: $(FLOW_WORK)/route.inputs $(FLOW_PROJECT_DIR)/flow/fi
 	touch $@
 
 # PICTURES
-$(FLOW_WORK)/layout.png: $(PLACED_DEF) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
+$(FLOW_WORK)/layout.png: $(PLACED_DEF) $(FLOW_VIEW_LEFS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
 	LAYOUT_LEFS='$(FLOW_LEFS)' LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
 
-$(FLOW_WORK)/route.png: $(FINAL_DEF) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
+$(FLOW_WORK)/route.png: $(FINAL_DEF) $(FLOW_VIEW_LEFS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
 	LAYOUT_LEFS='$(FLOW_LEFS)' LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl

@@ -11,6 +11,9 @@ UTILIZATION = 0.52
 ASPECT = 5.0
 HALO = 1.0
 PIN_CHANNEL = 10.0
+# Macros move by up to a track pitch (0.048 um) to put their pins on tracks,
+# so neighbours stand up to two pitches apart.
+TRACK_GAP = 0.096
 CHAINS = 8
 MAIN_CLOCK = "clk"
 SCAN_EN_FANOUT = 128
@@ -35,6 +38,10 @@ class Design:
         self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         self.die = [self.um(v) for v in die.groups()]
+        self.tracks = {}
+        for match in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO \d+ STEP (\d+) LAYER (\S+)", text, re.M):
+            axis, start, step, layer = match.groups()
+            self.tracks.setdefault((layer, axis), (int(start), int(step)))
         self.rows = []
         for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+)", text, re.M):
             x, y, count, step = (int(v) for v in match.groups())
@@ -115,6 +122,50 @@ class Report:
             self.failed += 1
 
 
+# Where a point of a macro lands, by DEF orientation, from its width and height.
+PLACE = {
+    "N": lambda x, y, w, h: (x, y), "S": lambda x, y, w, h: (w - x, h - y),
+    "FN": lambda x, y, w, h: (w - x, y), "FS": lambda x, y, w, h: (x, h - y),
+    "W": lambda x, y, w, h: (h - y, x), "E": lambda x, y, w, h: (y, w - x),
+    "FW": lambda x, y, w, h: (y, x), "FE": lambda x, y, w, h: (h - y, w - x),
+}
+
+
+def read_signal_pins(paths):
+    pins = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for macro, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", text, re.S | re.M):
+            for pin in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", body, re.S):
+                if re.search(r"USE (POWER|GROUND)", pin[1]):
+                    continue
+                for box in re.findall(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin[1]):
+                    left, bottom, right, top = (float(v) for v in box)
+                    pins.setdefault(macro, []).append(((left + right) / 2, (bottom + top) / 2))
+    return pins
+
+
+def check_pin_tracks(report, design, sizes, pins):
+    def on_track(layer, axis, value):
+        if (layer, axis) not in design.tracks:
+            return False
+        start, step = design.tracks[(layer, axis)]
+        return (round(value * design.units) - start) % step == 0
+
+    off = []
+    for name, (master, location) in design.components.items():
+        if not master.startswith("fakeram") or location is None:
+            continue
+        width, height, _ = sizes[master]
+        x, y, orientation = location
+        for pin_x, pin_y in pins[master]:
+            at_x, at_y = PLACE[orientation](pin_x, pin_y, width, height)
+            if not (on_track("M5", "X", x + at_x) and on_track("M4", "Y", y + at_y)):
+                off.append(plain(name))
+    report.check("SRAM signal pins on M4 and M5 tracks", not off,
+                 f"{len(off)} off, first on {off[0]}" if off else "")
+
+
 def box_of(design, sizes, name):
     master, location = design.components[name]
     width, height, _ = sizes[master]
@@ -188,16 +239,17 @@ def check_macros(report, design, sizes, core):
                      " ".join(orientations))
         report.check(f"line-buffer row {row} pins face {side}",
                      all(PIN_SIDE[o] == side for o in orientations))
-        abutted = all(abs(row_boxes[i][2] - row_boxes[i + 1][0]) < 0.002
-                      and abs(row_boxes[i][1] - row_boxes[0][1]) < 0.002 for i in range(3))
-        report.check(f"line-buffer row {row} abutted west to east by slot", abutted)
+        side_by_side = all(0.0 <= row_boxes[i + 1][0] - row_boxes[i][2] < TRACK_GAP
+                           and abs(row_boxes[i][1] - row_boxes[0][1]) < 0.002 for i in range(3))
+        report.check(f"line-buffer row {row} side by side west to east by slot", side_by_side)
         middle = (row_boxes[0][0] + row_boxes[3][2]) / 2.0
         report.check(f"line-buffer row {row} centred", abs(middle - centre) < 0.5, f"{middle - centre:+.2f} um")
         row_bottoms.append((row_boxes[0][1], row_boxes[0][3]))
-    report.check("south row on the core edge", abs(row_bottoms[0][0] - core[1]) < 0.002)
+    report.check("south row on the core edge", 0.0 <= row_bottoms[0][0] - core[1] < TRACK_GAP)
     channel = row_bottoms[1][0] - row_bottoms[0][1]
     report.check("pin channel", channel >= PIN_CHANNEL, f"{channel:.2f} um")
-    report.check("top row back to back with the middle one", abs(row_bottoms[2][0] - row_bottoms[1][1]) < 0.002)
+    report.check("top row back to back with the middle one",
+                 0.0 <= row_bottoms[2][0] - row_bottoms[1][1] < TRACK_GAP)
 
     for lane in (0, 1):
         names = [banks[(lane, bank)] for bank in range(4)]
@@ -399,6 +451,7 @@ def main():
         core = check_outline(report, design, sizes, args)
         macros = check_macros(report, design, sizes, core)
         check_keepouts(report, design, sizes, macros)
+        check_pin_tracks(report, design, sizes, read_signal_pins(args.lef))
         check_pins(report, design, settings)
         check_fences(report, design, core)
         check_chains(report, design)

@@ -17,12 +17,17 @@ name = "shift"
 sdc = ["constraints/jialing_hdr_shift.sdc"]
 
 # MACROS
+# Both are laid on their side, and the layout uses the routing views that
+# scripts/sram_view.py writes from the kit's LEFs, with the M4 obstruction
+# opened at each signal pin.
 [[macro]]
 name = "fakeram7_2048x39"
+lef = "build/views/fakeram7_2048x39.lef"
 model = ["tb/macros/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+lef = "build/views/fakeram7_256x32.lef"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
 # SCAN

@@ -2,6 +2,10 @@ VERSION 5.8 ;
 DESIGN jialing_hdr ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 710370 145530 ) ;
+TRACKS X 12 DO 14799 STEP 48 LAYER M5 ;
+TRACKS Y 12 DO 3031 STEP 48 LAYER M5 ;
+TRACKS X 45 DO 19732 STEP 36 LAYER M4 ;
+TRACKS Y 12 DO 3031 STEP 48 LAYER M4 ;
 COMPONENTS 20 ;
     - u_front.u_line_buffer.g_slot\[0\].u_even.u_macro fakeram7_2048x39 + FIXED ( 21978 2160 ) FE ;
     - u_front.u_line_buffer.g_slot\[0\].u_odd.u_macro fakeram7_2048x39 + FIXED ( 188578 2160 ) E ;
