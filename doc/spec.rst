@@ -451,15 +451,17 @@ starting utilization                  51.8%
 die                                   706.32 x 144.72 um
 ====================================  ================
 
-The outline is fixed at RTL freeze from the frozen netlist and never grows
-afterwards.
+These figures come from the netlist of the frozen RTL, so they are the
+block's outline: 702.00 x 140.40 um of core and 706.32 x 144.72 um of die
+(102,218.6 um2). It never grows.
 
 Macros
 ~~~~~~
 
 * The twelve line-buffer macros lie along the south edge, turned so that
-  their 166.6 um side runs east-west, in three rows of four abutted end to end
-  (666.4 um, centred). The south row faces north and the middle row south,
+  their 166.6 um side runs east-west, in three rows of four end to end
+  (666.4 um, centred), 0.048 um apart so that every macro's pins sit on the
+  M4 and M5 tracks. The south row faces north and the middle row south,
   across one pin channel of 10.8 um; the top row faces north into the logic
   band. Slots 0 to 2 fill the west half and 3 to 5 the east half, one slot a
   row, so each half's address station sits above its own macros. Within a
@@ -470,6 +472,12 @@ Macros
   merge logic. Standing upright they split the centre of the band, and the
   first placement lost 95 ps there.
 * Every macro has a 1.08 um halo.
+* Turned, an SRAM's M4 pins lie on an edge that runs along M4, so only a via
+  from M5 reaches them. The kit's abstract covers the pins with its M4
+  obstruction, so the router reads a view written at build time with a
+  window in that obstruction at each signal pin; pins, supplies, size and the
+  lower obstructions are the kit's. Pins within 0.072 um of the end of a
+  macro supply strap still break the wide-metal spacing (see ``runs/``).
 
 Logic band
 ~~~~~~~~~~

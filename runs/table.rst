@@ -82,3 +82,15 @@ on the typical-only macro views, so every slack here is an estimate.
      - 74 tracks on 71 edges
      - 0 router; 1,100 open SRAM nets
      - ``first_route.rst``
+   * - route-2
+     - 5447526
+     - detailed route (by hand), GDS, full sign-off
+     - 7
+     - 64,986 after global route
+     - n/a
+     - +48.7 (signed off, extracted)
+     - 0
+     - +2.3 func FF; -34.8 shift SS
+     - 104 tracks
+     - 1,656 router; 1 open net
+     - ``sram_access.rst``
