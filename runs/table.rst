@@ -7,6 +7,11 @@ overflow and DRC counts come once the clock tree and routing exist. Figures
 at synthesis are the synthesis tool's own layout estimate. SRAM timing rests
 on the typical-only macro views, so every slack here is an estimate.
 
+The layout pictures are written by ``scripts/layout_image.tcl`` from the
+run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
+1,200 px, then reduced to 1,000 px and 128 colours with ImageMagick's
+``convert``).
+
 .. list-table::
    :header-rows: 1
 
