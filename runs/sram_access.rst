@@ -89,8 +89,12 @@ Failed, each with its cause:
   transition and repairs to Liberty's.
 * electrical ``port_buffers``: ``rst_n`` meets logic with no buffer.
 
-The routing, drc, macros, power and ir checks had not finished when this
-record was written.
+The first sign-off run stopped before its drc, routing, macros, power and
+ir checks ended. A second run of those but drc on the same layout gave:
+macros pass (11 of 11), power passes (121 mW at TT on the workload) and the
+VDD grid drops 0.94% at worst; the VSS drop and the routing check had not
+ended at landing, and drc was not run. Power and drop rest on the
+specification's SRAM power figures and are estimates.
 
 Next
 ----

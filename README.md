@@ -43,7 +43,8 @@ timing rests on the typical-only macro views, so every slack is an estimate.
 | outline | 5:1 from 52% starting utilization | 702.00 x 140.40 um core, 51.8% | place-n7, 4903792 |
 | layers | signal M1 to M7, grid M8 and M9 | signals on M2 to M7; grid on M1, M5, M8, M9 | route-2, 5447526 |
 | SLVT share | at most 28% of cells | 11.5% placed, 14.3% synthesized | place-n7, 4903792 |
-| static IR drop | within 3% a rail | 2.08% VDD, 2.18% VSS, flow estimate; sign-off figure not yet in | place-n7, 4903792 |
+| static IR drop | within 3% a rail | 0.94% on VDD (sign-off, estimate: SRAM power from the specification's figures); VSS not yet in | route-2, 5447526 |
+| power | none set | 121 mW at TT on the workload (sign-off, estimate) | route-2, 5447526 |
 | routing and LVS | clean | 1,656 router violations, 1 open net (open) | route-2, 5447526 |
 | throughput | 2 pixels a cycle | 2.000, RTL and routed netlist | bench and gatesim, 5447526 |
 | pixel latency | at most 3 line times + 48 cycles | 3 line times + 34 cycles on every pixel, RTL and routed netlist | bench and gatesim, 5447526 |
@@ -67,8 +68,9 @@ Open:
   route-2's detailed route and GDS were run by hand (`runs/sram_access.rst`);
 - hold in the shift mode, the 0.32 ns slew limit on 50 pins, and a buffer on
   `rst_n` (`signoff/pending`);
-- the routing, drc, macros, power and ir checks of route-2, which had not
-  finished when this README was written;
+- the routing and drc checks and the VSS drop of route-2, which had not
+  finished when this README was written (power and macros pass, VDD drops
+  0.94%);
 - the bus plan's routed slack per segment;
 - the timing model and the LEF abstract for hand-off.
 
