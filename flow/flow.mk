@@ -143,10 +143,11 @@ $(FLOW_WORK)/final.inputs: $(FLOW_WORK)/route.inputs $(FLOW_PROJECT_DIR)/flow/fi
 	touch $@
 
 # PICTURES
+FLOW_IMAGE = LAYOUT_LEFS='$(FLOW_LEFS)' QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
+
 $(FLOW_WORK)/layout.png: $(PLACED_DEF) $(FLOW_VIEW_LEFS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
-	LAYOUT_LEFS='$(FLOW_LEFS)' LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ $(FLOW_IMAGE)
 
 $(FLOW_WORK)/route.png: $(FINAL_DEF) $(FLOW_VIEW_LEFS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
-	LAYOUT_LEFS='$(FLOW_LEFS)' LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIDTH=1200 $(FLOW_IMAGE)
