@@ -51,15 +51,17 @@ set_output_delay {*}$outside -min 0 [concat $axi_outputs [get_ports irq]]
 
 # NORTH: SCAN
 # The chains idle in this mode, so scan_in feeds no capture and nothing outside samples scan_out.
-# Each port still gets a delay, as every port must, and its paths are cut. Until the chains are
-# stitched the ports are unconnected and these lines are skipped.
+# Each port still gets a delay, as every port must, and its setup paths are cut. The hold check
+# from scan_in to its first flop is the one that shift mode makes, so it stays, and the flow's
+# hold repair in this mode covers it. Until the chains are stitched the ports are unconnected
+# and these lines are skipped.
 if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]} {
   set outside [at_mean_arrival clk]
   set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
   set_input_delay {*}$outside -min 0 [get_ports scan_in*]
   set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-  set_false_path -from [get_ports scan_in*]
+  set_false_path -setup -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]
 }
 

@@ -2,6 +2,24 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS_DIR)
 
+# RESET PORT BUFFERS
+# Each reset port meets its synchroniser through a port buffer. Timing repair
+# removed the one on rst_n in an earlier route, whose path has only a maximum delay,
+# so both are kept from here on.
+foreach port {rst_n ctrl_rst_n} {
+  set port_buffer NULL
+  foreach iterm [[$block findNet $port] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq "NULL"} {
+    error "$port has no port buffer"
+  }
+  $port_buffer setDoNotTouch 1
+  puts "ports: [$port_buffer getName] kept on $port"
+}
+
 # DEF FOR PICTURES AND CHECKS
 write_def $::env(RESULTS_DIR)/3_place.def
 
