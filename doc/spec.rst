@@ -460,24 +460,42 @@ Macros
 
 * The twelve line-buffer macros lie along the south edge, turned so that
   their 166.6 um side runs east-west, in three rows of four end to end
-  (666.4 um, centred), 0.048 um apart so that every macro's pins sit on the
-  M4 and M5 tracks. The south row faces north and the middle row south,
-  across one pin channel of 10.8 um; the top row faces north into the logic
-  band. Slots 0 to 2 fill the west half and 3 to 5 the east half, one slot a
-  row, so each half's address station sits above its own macros. Within a
-  slot the even macro is west of the odd one, with both read-data ends at the
-  middle of the pair, where the even and odd multiplexer sits.
+  (about 667 um, centred). Neighbours stand three track pitches (0.144 um)
+  apart before each moves onto the tracks, so that their M4 obstructions,
+  which the router takes as wide metal, keep the 0.072 um between them. The
+  south row faces north and the middle row south, across one pin channel of
+  10.8 um; the top row faces north into the logic band. Slots 0 to 2 fill
+  the west half and 3 to 5 the east half, one slot a row, so each half's
+  address station sits above its own macros. Within a slot the even macro is
+  west of the odd one, with both read-data ends at the middle of the pair,
+  where the even and odd multiplexer sits.
 * The eight response banks lie flat in two groups of four along the north
   edge, lane 0 west of the centre and lane 1 east, pins facing south onto the
   merge logic. Standing upright they split the centre of the band, and the
   first placement lost 95 ps there.
 * Every macro has a 1.08 um halo.
-* Turned, an SRAM's M4 pins lie on an edge that runs along M4, so only a via
-  from M5 reaches them. The kit's abstract covers the pins with its M4
-  obstruction, so the router reads a view written at build time with a
-  window in that obstruction at each signal pin; pins, supplies, size and the
-  lower obstructions are the kit's. Pins within 0.072 um of the end of a
-  macro supply strap still break the wide-metal spacing (see ``runs/``).
+
+SRAM pin access
+~~~~~~~~~~~~~~~
+
+Turned, an SRAM's M4 pins lie on an edge that runs along M4, so only a via
+from M5 reaches them, and many pins stand 0.024 um in front of the end of a
+0.096 um supply strap of the macro, where the technology asks 0.072 um to
+wide metal. Four measures together give every pin a legal entry:
+
+* The router reads a view of each SRAM, written at build time by
+  ``scripts/sram_view.py``, with a window in the kit's M4 obstruction at each
+  signal pin. Pins, supplies, size and the lower obstructions are the kit's.
+* The view adds two pin vias (north-facing and south-facing pins) whose M4
+  patch keeps to the pin's width and inner edge and carries the via's end
+  enclosure and the minimum area outside the macro.
+* Each macro sits with its pins on the M5 tracks and halfway between two M4
+  tracks, so no M4 track runs along the pin edge inside the macro.
+* The power grid leaves out its macro via stacks within 1 um of a pin edge.
+
+The main router does not use the pin vias, so after it has routed the block
+the nets of the SRAM pins are routed again by OpenROAD's detailed router
+around all other wires (``runs/`` has the record).
 
 Logic band
 ~~~~~~~~~~
@@ -502,7 +520,8 @@ Power grid
 M1 rails, M8 and M9 straps over the whole block (1.6 um wide, 5.4 um pitch),
 with narrow M5 straps carrying the rails up, since a straight via stack would
 short the other net's M8 straps. The macros join M8 directly from their M4
-supply pins. Signals use M2 to M7.
+supply pins, except within 1 um of their pin edges, where the stacks would
+block the signal vias. Signals use M2 to M7.
 
 Clocking
 --------

@@ -35,6 +35,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_pin_edges.tcl
 
 # The stock place stage moves the pins again unless the floorplan's pin
 # script is still known to it.
@@ -69,9 +70,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_s
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
+# The scan enable tree's long nets gained 10% of slew from global to detailed
+# routes, so repair aims 15% under the limit.
+export SLEW_MARGIN = 15
+
 # ROUTING
+# Detailed routing is a stage of flow.mk, which routes the nets of the SRAM
+# pins first, through their pin vias.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
 
 # Decap cells carry M1 shapes and come after the router, so the rows are
 # filled with plain fillers.

@@ -78,16 +78,20 @@ proc track_offset {block layer_name direction value} {
 }
 
 # The turned pins can only be reached by a V4 from M5, so each macro is moved
-# up to one track pitch east and north until its pins sit on the M4 and M5
-# tracks. Where that would leave the core, it moves back by a pitch instead.
+# up to one track pitch east and north until its pins sit on the M5 tracks
+# and halfway between two M4 tracks. No M4 track then runs along the pins
+# inside the macro, and the router enters every pin by its via. Where a move
+# would leave the core, the macro moves back by a pitch instead.
 proc place_at {inst x y orientation side} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   set pin [[$inst findITerm clk] getBBox]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   lassign [track_offset $block M5 x [expr {([$pin xMin] + [$pin xMax]) / 2}]] dx step_x
-  lassign [track_offset $block M4 y [expr {([$pin yMin] + [$pin yMax]) / 2}]] dy step_y
+  lassign [track_offset $block M4 y $pin_y] dy step_y
+  lassign [track_offset $block M4 y [expr {$pin_y + $step_y / 2}]] dy step_y
   set box [$inst getBBox]
   if {[$box xMax] + $dx > [$core xMax]} {
     set dx [expr {$dx - $step_x}]
@@ -142,20 +146,24 @@ proc free_top {block left right core_top halo} {
 # Slots 0-2 fill the west half and 3-5 the east half, one slot a row, so each
 # half's address station sits above its own macros. Within a slot the even
 # macro is west of the odd one, both with their read data ends at the middle
-# of the pair, where the even and odd multiplexer sits. Neighbours stand one
-# track pitch apart, so that each can move onto the tracks on its own.
+# of the pair, where the even and odd multiplexer sits. Neighbours stand
+# three track pitches apart. Each then moves onto the tracks on its own and
+# still keeps the 0.072 um that their M4 obstructions, wide metal to the
+# router, need between them.
 set line_buffer_length 166.6
 set line_buffer_depth 20.33
 set track_pitch 0.048
+set macro_gap [expr {3 * $track_pitch}]
 
 # The channel serves eight macros. About 1,500 hold buffers at five an input
 # and four read stations take some 150 um2, under 1 um of rows at 25%, and the
 # rest is room for about 500 signals to leave M4 and turn north.
 set pin_channel 10.8
 
-set stack_left [snap [expr {$core_centre - 2 * $line_buffer_length}] $core_left $site_width]
+set stack_left [snap [expr {$core_centre - 2 * $line_buffer_length - 1.5 * $macro_gap}] \
+  $core_left $site_width]
 set channel_top [snap [expr {$core_bottom + $line_buffer_depth + $pin_channel}] $core_bottom $row_height]
-set row_bottom [list $core_bottom $channel_top [expr {$channel_top + $line_buffer_depth + $track_pitch}]]
+set row_bottom [list $core_bottom $channel_top [expr {$channel_top + $line_buffer_depth + $macro_gap}]]
 set row_side {north south north}
 set orientation [dict create \
   north,even MYR90 north,odd R270 \
@@ -169,7 +177,7 @@ foreach inst [instances_of $block fakeram7_2048x39] {
   set row [expr {$slot % 3}]
   set column [expr {2 * ($slot / 3) + ($parity eq "odd")}]
   set side [lindex $row_side $row]
-  set x [expr {$stack_left + $column * ($line_buffer_length + $track_pitch)}]
+  set x [expr {$stack_left + $column * ($line_buffer_length + $macro_gap)}]
   place_at $inst $x [lindex $row_bottom $row] [dict get $orientation $side,$parity] $side
   incr placed
 }
@@ -183,6 +191,9 @@ if {$placed != 12} {
 # they leave the band below them whole for the direction unit. The register
 # file takes the gap between the groups, below the AXI pins. At 40 um the gap
 # crowded the wires leaving the register file eastward, so it is 60 um.
+# Neighbouring banks stand apart like the line-buffer macros, because the
+# first pin of a bank lies 0.048 um from its end and would face the next
+# bank's obstruction.
 set bank_length 42.0
 set bank_depth 8.36
 set centre_gap 60.0
@@ -198,10 +209,10 @@ foreach inst [instances_of $block fakeram7_256x32] {
     error "[plain_name $inst]: no lane and bank in the name"
   }
   if {$lane == 0} {
-    set x [expr {[lindex $lane_start 0] - ($bank + 1) * $bank_length}]
+    set x [expr {[lindex $lane_start 0] - ($bank + 1) * ($bank_length + $macro_gap) + $macro_gap}]
     place_at $inst $x $bank_bottom R90 south
   } else {
-    set x [expr {[lindex $lane_start 1] + $bank * $bank_length}]
+    set x [expr {[lindex $lane_start 1] + $bank * ($bank_length + $macro_gap)}]
     place_at $inst $x $bank_bottom MXR90 south
   }
   incr placed

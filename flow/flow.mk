@@ -55,7 +55,27 @@ cts: $(FLOW_WORK)/cts.inputs
 	$(FLOW_ORFS) cts
 
 route: cts $(FLOW_WORK)/route.inputs
+	$(FLOW_ORFS) SKIP_DETAILED_ROUTE=1 $(FLOW_RESULTS)/5_2_route.odb
+	$(MAKE) -f $(FLOW_MAKEFILE) $(FLOW_WORK)/detail_route.done
 	$(FLOW_ORFS) route
+
+# DETAILED ROUTE
+# OpenROAD's detailed router first routes the nets of the SRAM pins through
+# the pin vias of the routing views, then the router routes every other net
+# around them. The stock stage is told to skip detailed routing and leaves
+# 5_2_route.odb as global routing left it, so this stage starts from
+# 5_1_grt.odb, and its result goes back into the flow's database for fill and
+# the final stage.
+$(FLOW_WORK)/detail_route.done: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_PROJECT_DIR)/flow/route_export.tcl \
+		$(FLOW_PROJECT_DIR)/flow/sram_pin_route.tcl $(FLOW_PROJECT_DIR)/flow/detail_route.tcl
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/route_export.tcl RUN_LOG_NAME_STEM=5_2_route_export run
+	ROUTE_LEFS="$(FLOW_LEFS)" ROUTE_THREADS=$(FLOW_THREADS) ROUTE_ITERATIONS=20 \
+	ROUTE_DEF_IN=$(FLOW_RESULTS)/5_2_global.def ROUTE_DEF_OUT=$(FLOW_RESULTS)/5_2_sram.def \
+	ROUTE_DRC=$(FLOW_WORK)/reports/asap7/jialing_hdr/base/5_route_drc.rpt \
+	    openroad -no_init -no_splash -exit $(FLOW_PROJECT_DIR)/flow/sram_pin_route.tcl \
+	    > $(FLOW_WORK)/logs/asap7/jialing_hdr/base/5_2_route_sram.log 2>&1
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route run
+	touch $@
 
 final: route $(FLOW_WORK)/final.inputs
 	$(FLOW_ORFS) finish
@@ -84,7 +104,8 @@ test_check_floorplan: $(FLOW_VIEW_LEFS)
 	    --outline $(FLOW_BAD_CASE)/outline.mk \
 	    --netlist $(FLOW_BAD_CASE)/netlist.v \
 	    $(addprefix --lef ,$(FLOW_LEFS)) > $(FLOW_WORK)/check_floorplan_case.log
-	grep -F -x -f $(FLOW_BAD_CASE)/expected.txt $(FLOW_WORK)/check_floorplan_case.log
+	grep -F -x -f $(FLOW_WORK)/check_floorplan_case.log $(FLOW_BAD_CASE)/expected.txt \
+	    | cmp - $(FLOW_BAD_CASE)/expected.txt
 
 # SYNTHESIS RESULT
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
@@ -114,7 +135,8 @@ $(FLOW_WORK)/outline.mk: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_PROJECT_DIR)/scripts
 $(FLOW_WORK)/floorplan.inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
 		$(FLOW_WORK)/outline.mk $(FLOW_PROJECT_DIR)/flow/config.mk $(FLOW_VIEW_LEFS) \
 		$(FLOW_PROJECT_DIR)/flow/pin_order.tcl $(FLOW_PROJECT_DIR)/flow/scan_swap.tcl \
-		$(FLOW_PROJECT_DIR)/flow/floorplan.tcl \
+		$(FLOW_PROJECT_DIR)/flow/floorplan.tcl $(FLOW_PROJECT_DIR)/flow/tapcell.tcl \
+		$(FLOW_PROJECT_DIR)/flow/pdn.tcl $(FLOW_PROJECT_DIR)/flow/pdn_pin_edges.tcl \
 		$(FLOW_PROJECT_DIR)/flow/flow.mk $(FLOW_PROJECT_DIR)/tools/pnr.mk
 	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	touch $@

@@ -11,9 +11,11 @@ UTILIZATION = 0.52
 ASPECT = 5.0
 HALO = 1.0
 PIN_CHANNEL = 10.0
-# Macros move by up to a track pitch (0.048 um) to put their pins on tracks,
-# so neighbours stand up to two pitches apart.
+# Macros move by up to a track pitch (0.048 um) to put their pins on tracks.
+# Macro neighbours stand three pitches apart, so their gap lies between
+# the 0.072 um that their obstructions need and four pitches.
 TRACK_GAP = 0.096
+MACRO_GAP = (0.072, 0.192)
 CHAINS = 8
 MAIN_CLOCK = "clk"
 SCAN_EN_FANOUT = 128
@@ -146,11 +148,11 @@ def read_signal_pins(paths):
 
 
 def check_pin_tracks(report, design, sizes, pins):
-    def on_track(layer, axis, value):
+    def on_track(layer, axis, value, offset=0.0):
         if (layer, axis) not in design.tracks:
             return False
         start, step = design.tracks[(layer, axis)]
-        return (round(value * design.units) - start) % step == 0
+        return (round(value * design.units) - start - round(offset * step)) % step == 0
 
     off = []
     for name, (master, location) in design.components.items():
@@ -160,9 +162,9 @@ def check_pin_tracks(report, design, sizes, pins):
         x, y, orientation = location
         for pin_x, pin_y in pins[master]:
             at_x, at_y = PLACE[orientation](pin_x, pin_y, width, height)
-            if not (on_track("M5", "X", x + at_x) and on_track("M4", "Y", y + at_y)):
+            if not (on_track("M5", "X", x + at_x) and on_track("M4", "Y", y + at_y, 0.5)):
                 off.append(plain(name))
-    report.check("SRAM signal pins on M4 and M5 tracks", not off,
+    report.check("SRAM signal pins on M5 tracks and between M4 tracks", not off,
                  f"{len(off)} off, first on {off[0]}" if off else "")
 
 
@@ -239,7 +241,7 @@ def check_macros(report, design, sizes, core):
                      " ".join(orientations))
         report.check(f"line-buffer row {row} pins face {side}",
                      all(PIN_SIDE[o] == side for o in orientations))
-        side_by_side = all(0.0 <= row_boxes[i + 1][0] - row_boxes[i][2] < TRACK_GAP
+        side_by_side = all(MACRO_GAP[0] <= row_boxes[i + 1][0] - row_boxes[i][2] <= MACRO_GAP[1]
                            and abs(row_boxes[i][1] - row_boxes[0][1]) < 0.002 for i in range(3))
         report.check(f"line-buffer row {row} side by side west to east by slot", side_by_side)
         middle = (row_boxes[0][0] + row_boxes[3][2]) / 2.0
@@ -249,7 +251,7 @@ def check_macros(report, design, sizes, core):
     channel = row_bottoms[1][0] - row_bottoms[0][1]
     report.check("pin channel", channel >= PIN_CHANNEL, f"{channel:.2f} um")
     report.check("top row back to back with the middle one",
-                 0.0 <= row_bottoms[2][0] - row_bottoms[1][1] < TRACK_GAP)
+                 MACRO_GAP[0] <= row_bottoms[2][0] - row_bottoms[1][1] <= MACRO_GAP[1])
 
     for lane in (0, 1):
         names = [banks[(lane, bank)] for bank in range(4)]
@@ -259,9 +261,10 @@ def check_macros(report, design, sizes, core):
         report.check(f"lane {lane} banks turned, pins south onto the band", sides == {"south"},
                      " ".join(sorted(sides)))
         on_edge = all(abs(box[3] - core[3]) < 0.3 for box in lane_boxes)
-        abutted = all(abs(lane_boxes[i][2] - lane_boxes[i + 1][0]) < 0.002 for i in range(3))
+        abutted = all(MACRO_GAP[0] <= lane_boxes[i + 1][0] - lane_boxes[i][2] <= MACRO_GAP[1]
+                      for i in range(3))
         beside = lane_boxes[3][2] <= centre if lane == 0 else lane_boxes[0][0] >= centre
-        report.check(f"lane {lane} banks abutted on the north edge, {'west' if lane == 0 else 'east'}"
+        report.check(f"lane {lane} banks side by side on the north edge, {'west' if lane == 0 else 'east'}"
                      " of the centre", on_edge and abutted and beside)
     return boxes
 

@@ -8,15 +8,42 @@ import sys
 # only be reached by a V4 from M5. The kit's M4 obstruction covers the pins,
 # so the via's M4 enclosure always lands in it. Each signal pin gets a window
 # in the M4 obstruction, as an abstract with its blockage cut around the pins
-# would have. Along the edge the window holds the router's VIA45 with its
-# minimum-area patch (0.061 um past the pin centre) and the 0.072 um spacing
-# to wide metal, rounded up to the 0.024 um grid. Inside the window the macro
-# has only its pins and the ends of its own power straps, which the view
-# keeps. Note that this does not reach the pins that lie within 0.072 um,
-# along the edge, of a strap end: the via's enclosure there breaks the
-# wide-metal spacing to the strap.
+# would have. The window reaches 0.072 um, the spacing to wide metal, past
+# each side of the pin, so that a via whose M4 stays within the pin's width
+# fits and the stock VIA45, whose M4 overhangs the pin, does not: with its
+# minimum-area patch it can run into the macro's own supply straps. Inside
+# the window the macro has only its pins and the ends of its own power
+# straps, which the view keeps.
 DEPTH = 0.120
-MARGIN = 0.144
+MARGIN = 0.072
+
+# PIN VIAS
+# Many pins stand 0.024 um in front of the end of a 0.096 um supply strap. The
+# stock VIA45 overhangs such a pin towards the strap and breaks the 0.072 um
+# spacing to wide metal. These vias keep the M4 enclosure inside the pin's
+# width and on its inner edge, and put the 0.011 um end enclosure and the
+# minimum area outside the macro, one via for pins that face north and one
+# for pins that face south. OpenROAD's pin access keeps only one via of each
+# size, so the south via's patch is 0.012 um longer than the north one's.
+PIN_VIAS = """VIA VIA45_SRAM_PIN_N
+  LAYER M4 ;
+    RECT -0.012 -0.012 0.012 0.072 ;
+  LAYER V4 ;
+    RECT -0.012 -0.001 0.012 0.023 ;
+  LAYER M5 ;
+    RECT -0.012 -0.012 0.012 0.034 ;
+END VIA45_SRAM_PIN_N
+
+VIA VIA45_SRAM_PIN_S
+  LAYER M4 ;
+    RECT -0.012 -0.084 0.012 0.012 ;
+  LAYER V4 ;
+    RECT -0.012 -0.023 0.012 0.001 ;
+  LAYER M5 ;
+    RECT -0.012 -0.034 0.012 0.012 ;
+END VIA45_SRAM_PIN_S
+
+"""
 
 
 def rects(text):
@@ -70,10 +97,12 @@ def main():
     body = "".join(f"    RECT {left:.3f} {bottom:.3f} {right:.3f} {top:.3f} ;\n"
                    for left, bottom, right, top in boxes)
     text = text[:layer.start(1)] + body + text[layer.end(1):]
+    macro = text.index("\nMACRO ") + 1
+    text = text[:macro] + PIN_VIAS + text[macro:]
 
     with open(args.out, "w") as out:
         out.write(text)
-    print(f"{args.out}: {len(pins)} pin windows")
+    print(f"{args.out}: {len(pins)} pin windows, {PIN_VIAS.count('END VIA')} pin vias")
 
 
 if __name__ == "__main__":
