@@ -160,7 +160,8 @@ $(FLOW_WORK)/route.inputs: $(FLOW_WORK)/cts.inputs $(FLOW_PROJECT_DIR)/flow/rout
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	touch $@
 
-$(FLOW_WORK)/final.inputs: $(FLOW_WORK)/route.inputs $(FLOW_PROJECT_DIR)/flow/final.tcl
+$(FLOW_WORK)/final.inputs: $(FLOW_WORK)/route.inputs $(FLOW_PROJECT_DIR)/flow/final.tcl \
+		$(FLOW_PROJECT_DIR)/flow/hold_fix.tcl
 	rm -f $(FLOW_RESULTS)/6_*
 	touch $@
 

@@ -1,0 +1,66 @@
+# HOLD ON EXTRACTED WIRES
+# The nets of the SRAM pins are routed after hold repair, by a router that
+# does not time them, and a few SRAM data inputs lose up to 25 ps of hold
+# there. The routes stay as they are: the cells of each failing path are
+# swapped for their RVT twins, which have the same pins and outline, and
+# the clock buffer of a failing SRAM for its SLVT twin, which moves the
+# macro's capture edge earlier for all its inputs.
+set hold_margin 3.0
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc twin {inst flavour} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|SL|R)$} $name "_ASAP7_75t_$flavour" twin_name] || $twin_name eq $name} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $twin_name]
+}
+
+set swapped 0
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin \
+    -group_path_count 10000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set changed 0
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set end_inst [$block findInst [get_full_name [get_property $endpoint instance]]]
+    if {$end_inst ne "NULL" && [[$end_inst getMaster] isBlock]} {
+      set clock_net [[$end_inst findITerm clk] getNet]
+      foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set master [twin [$iterm getInst] SL]
+          if {$master ne "NULL"} {
+            [$iterm getInst] swapMaster $master
+            incr changed
+          }
+        }
+      }
+    }
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      set master [twin $inst R]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr changed
+      }
+    }
+  }
+  incr swapped $changed
+  puts [format "hold fix: round %d, %d paths under %.1f ps, %d cells swapped" \
+    $round [llength $paths] $hold_margin $changed]
+  if {$changed == 0} {
+    break
+  }
+}
+set setup [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+set hold [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
+puts [format "hold fix: %d cells swapped, setup WNS %.1f ps, hold WNS %.1f ps" $swapped \
+  [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
