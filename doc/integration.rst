@@ -67,3 +67,58 @@ For analysis the line-buffer macros draw 2.0 mW and the response banks
 0.8 mW each at full rate. Static IR drop is held within 3% of the supply
 at each rail, judged at bump sites on a 50 um array until the package
 defines them; the chip's own drop adds to this.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/`` from the final
+database, its SPEF and GDS, and the functional constraints of the run in
+``FLOW_WORK`` (default ``build/flow``). It then checks them against one
+another and against the die.
+
+========================  =========  ================================================
+file                      corner     content
+========================  =========  ================================================
+``jialing_hdr.gds``                  the routed and filled layout with the cells
+                                     merged
+``jialing_hdr.lef``                  abstract with the die's size, the signal pins
+                                     where the pin order placed them, VDD and VSS on
+                                     M9, and M1 to M9 obstructed over the whole block
+``jialing_hdr.v``                    the routed netlist without filler and tap cells
+``jialing_hdr.spef``      both       parasitics of the routed design
+``jialing_hdr.sdc``                  functional constraints as the timer holds them
+                                     after the tree, with propagated clocks and port
+                                     delays counted from a register's clock pin
+``jialing_hdr_slow.lib``  slow (SS)  timing model of the block as one cell
+``jialing_hdr_fast.lib``  fast (FF)  timing model of the block as one cell
+========================  =========  ================================================
+
+Each timing model is written in a session that loads only its own corner's
+libraries. With both corners loaded, the fast model would take the slow
+corner's clock-to-output and hide hold misses at the top. The session reads the
+SPEF before the constraints and again after them, with the clocks propagated,
+so every arc includes the block's own clock tree. The models are written from
+a copy of the constraints without ``set_driving_cell``, so that no port
+driver is counted into the arcs. The check then requires that the
+LEF pins equal the netlist's ports and each model's pins in name and
+direction, that they lie on the die's edge, that the LEF size equals the die,
+and that each model marks ``clk`` and ``ctrl_clk`` as clocks. It must also
+fail on a made-up bad case first.
+
+A run whose extraction stopped has no ``6_final.spef``, and the target then
+stops. ``HANDOFF_SPEF`` can name another extraction of the same layout.
+
+What the views leave out:
+
+* The SRAM macros have a typical view only, which the constraints derate by
+  10%. Both models rest on it, so their figures are estimates.
+* There is no typical model, because the flow closes the slow and fast corners
+  only.
+* Only functional mode is modelled. ``scan_en`` is held low and has no arcs,
+  and shift mode is timed from its own constraints, not from these views.
+* The models drop path exceptions that name a ``-to`` point. ``scan_out``
+  therefore carries ordinary clock-to-output arcs, which the top must not
+  time in functional mode.
+* The resets carry only the setup check from their one-period bound.
+* The models carry no power. The figures for analysis are under Power.
+* One SPEF serves both corners, because the extraction rules have one corner.

@@ -174,3 +174,64 @@ $(FLOW_WORK)/layout.png: $(PLACED_DEF) $(FLOW_VIEW_LEFS) $(FLOW_PROJECT_DIR)/scr
 
 $(FLOW_WORK)/route.png: $(FINAL_DEF) $(FLOW_VIEW_LEFS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIDTH=1200 $(FLOW_IMAGE)
+
+# HAND-OFF VIEWS
+# Every timing model is written in a session of its own corner, from the
+# constraints without the input driver, so that no port driver enters its
+# arcs. The abstract, netlist and constraints come from a session with the
+# full constraints.
+HANDOFF_DIR ?= $(FLOW_PROJECT_DIR)/build/handoff
+HANDOFF_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+HANDOFF_CORNERS = slow fast
+HANDOFF_THREADS = 4
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/jialing_hdr,.gds .spef .lef .v .sdc $(HANDOFF_CORNERS:%=_%.lib))
+HANDOFF_CASE = $(FLOW_PROJECT_DIR)/tests/cases/check_handoff
+
+# The constraints are read from their source rather than from the flow's copy,
+# whose own rule would start the flow again.
+HANDOFF_CONSTRAINTS = $(FLOW_PROJECT_DIR)/constraints/jialing_hdr_func.sdc
+
+HANDOFF_RUN = HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	HANDOFF_DIR=$(HANDOFF_DIR) $(FLOW_ORFS) NUM_CORES=$(HANDOFF_THREADS) \
+	LOG_DIR=$(HANDOFF_DIR)/logs REPORTS_DIR=$(HANDOFF_DIR)/reports OBJECTS_DIR=$(HANDOFF_DIR)/objects \
+	RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/handoff.tcl
+
+.PHONY: handoff
+
+# The check must first fail on the made-up case, whose LEF lacks a pin, has
+# one inside the block and is smaller than the die, and whose model leaves
+# ctrl_clk unmarked.
+handoff: $(HANDOFF_VIEWS) $(FLOW_PROJECT_DIR)/scripts/check_handoff.py
+	! python3 $(FLOW_PROJECT_DIR)/scripts/check_handoff.py --def $(HANDOFF_CASE)/final.def \
+	    --lef $(HANDOFF_CASE)/block.lef --netlist $(HANDOFF_CASE)/block.v \
+	    --lib $(HANDOFF_CASE)/block_slow.lib > $(HANDOFF_DIR)/check_handoff_case.log
+	grep '^FAIL' $(HANDOFF_DIR)/check_handoff_case.log | diff - $(HANDOFF_CASE)/expected.txt
+	python3 $(FLOW_PROJECT_DIR)/scripts/check_handoff.py --def $(FINAL_DEF) \
+	    --lef $(HANDOFF_DIR)/jialing_hdr.lef --netlist $(HANDOFF_DIR)/jialing_hdr.v \
+	    $(addprefix --lib ,$(filter %.lib,$(HANDOFF_VIEWS))) | tee $(HANDOFF_DIR)/check_handoff.log
+
+$(HANDOFF_DIR)/jialing_hdr.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/jialing_hdr.spef: $(HANDOFF_SPEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/driverless.sdc: $(HANDOFF_CONSTRAINTS)
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	! grep -n set_driving_cell $@
+
+$(HANDOFF_DIR)/jialing_hdr.lef $(HANDOFF_DIR)/jialing_hdr.v $(HANDOFF_DIR)/jialing_hdr.sdc &: \
+		$(FLOW_RESULTS)/6_final.odb $(HANDOFF_SPEF) $(HANDOFF_CONSTRAINTS) \
+		$(FLOW_PROJECT_DIR)/flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_VIEW=views HANDOFF_SDC=$(HANDOFF_CONSTRAINTS) $(HANDOFF_RUN) \
+	    CORNERS=slow RUN_LOG_NAME_STEM=views run
+
+$(HANDOFF_DIR)/jialing_hdr_%.lib: $(FLOW_RESULTS)/6_final.odb $(HANDOFF_SPEF) \
+		$(HANDOFF_DIR)/driverless.sdc $(FLOW_PROJECT_DIR)/flow/handoff.tcl
+	HANDOFF_VIEW=$* HANDOFF_SDC=$(HANDOFF_DIR)/driverless.sdc $(HANDOFF_RUN) \
+	    CORNERS=$* RUN_LOG_NAME_STEM=$* run
+
