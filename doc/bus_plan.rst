@@ -44,6 +44,234 @@ as fractions of the core width W from the west edge.
      - M6
      - two of W/4 (about 176 um)
 
-Routed slack per segment is added from the routed database once the block is
-routed; until then the segments are judged by their placed slack in the run
-records.
+Routed slack
+------------
+
+``make bus_slack`` runs ``scripts/bus_slack.tcl`` in the router after the
+final stage. It reads the final database, the final constraints (func mode)
+and the final parasitics for both corners, and for every segment below finds
+the worst setup slack at the slow corner and the worst hold slack at the fast
+corner. A segment is given by register name patterns at its two ends, and
+only paths from a start register to an end pin are counted, one per end pin.
+The end pins are the data inputs of the receiving registers, the SRAM inputs
+and the enable of the clock gate that the crossing valid drives, so the
+metadata station segments count 130 paths for 129 bits. Scan pins are left out. The
+length is the longest Manhattan distance from a launching pin to its end pin
+in the segment. A pattern that matches nothing, or a segment without a timed
+path, stops the run. The plain report and this table are written as
+``bus_slack.rpt`` and ``bus_slack.rst`` next to the flow's reports.
+
+Besides the plan's stations we measure the port pins to the port registers,
+the read select from each address station to its three read stations, and
+the hop from the rows at the window (stage 7) to the window's shift
+registers (stage 8).
+
+The figures are estimates, because the SRAM timing views are typical-only
+and serve both corners. They come from route-3 (flow commit 3ad8bf3), on the
+final stage's own extraction. The table is ``bus_slack.rst`` as the script
+wrote it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - segment
+     - paths
+     - setup slack, slow (ps)
+     - hold slack, fast (ps)
+     - longest (um)
+   * - metadata
+     - west pins to port register
+     - 130
+     - 101.5
+     - 41.9
+     - 35
+   * - metadata
+     - west port to W/3
+     - 130
+     - 408.1
+     - 56.4
+     - 246
+   * - metadata
+     - W/3 to 2W/3
+     - 130
+     - 285.7
+     - 115.4
+     - 248
+   * - metadata
+     - 2W/3 to east port
+     - 130
+     - 415.2
+     - 96.7
+     - 245
+   * - metadata
+     - port register to east pins
+     - 129
+     - 258.2
+     - 18.6
+     - 32
+   * - pixel input
+     - west pins to port register
+     - 28
+     - 181.7
+     - 18.5
+     - 260
+   * - pixel input
+     - west port to W/4
+     - 29
+     - 542.9
+     - 26.2
+     - 166
+   * - pixel input
+     - W/4 to centre
+     - 29
+     - 482.6
+     - 16.9
+     - 156
+   * - line-buffer address
+     - centre to west station
+     - 50
+     - 257.8
+     - 22.7
+     - 281
+   * - line-buffer address
+     - centre to east station
+     - 50
+     - 219.2
+     - 16.6
+     - 397
+   * - line-buffer address
+     - west station to macros, slots 0-2
+     - 222
+     - 209.3
+     - 1.4
+     - 377
+   * - line-buffer address
+     - east station to macros, slots 3-5
+     - 222
+     - 269.9
+     - 15.2
+     - 406
+   * - line-buffer address
+     - west read select to slots 0-2
+     - 75
+     - 207.0
+     - 78.1
+     - 132
+   * - line-buffer address
+     - east read select to slots 3-5
+     - 75
+     - 258.2
+     - 71.4
+     - 154
+   * - line-buffer read data
+     - slot 0 macros to station
+     - 24
+     - 437.8
+     - 191.5
+     - 26
+   * - line-buffer read data
+     - slot 1 macros to station
+     - 24
+     - 451.6
+     - 191.2
+     - 22
+   * - line-buffer read data
+     - slot 2 macros to station
+     - 24
+     - 487.2
+     - 172.1
+     - 76
+   * - line-buffer read data
+     - slot 3 macros to station
+     - 24
+     - 446.1
+     - 192.6
+     - 83
+   * - line-buffer read data
+     - slot 4 macros to station
+     - 24
+     - 405.8
+     - 194.1
+     - 112
+   * - line-buffer read data
+     - slot 5 macros to station
+     - 24
+     - 445.4
+     - 175.3
+     - 85
+   * - line-buffer read data
+     - slot 0 station to window
+     - 24
+     - 703.3
+     - 4.2
+     - 14
+   * - line-buffer read data
+     - slot 1 station to window
+     - 24
+     - 652.8
+     - 5.1
+     - 94
+   * - line-buffer read data
+     - slot 2 station to window
+     - 24
+     - 630.6
+     - 6.2
+     - 90
+   * - line-buffer read data
+     - slot 3 station to window
+     - 24
+     - 644.6
+     - 19.9
+     - 8
+   * - line-buffer read data
+     - slot 4 station to window
+     - 24
+     - 669.3
+     - 20.0
+     - 49
+   * - line-buffer read data
+     - slot 5 station to window
+     - 24
+     - 684.0
+     - 22.7
+     - 11
+   * - line-buffer read data
+     - rows at the window to the shift
+     - 168
+     - 173.0
+     - 47.5
+     - 307
+   * - pixel output
+     - centre to 3W/4
+     - 68
+     - 592.7
+     - 16.1
+     - 36
+   * - pixel output
+     - 3W/4 to east port
+     - 68
+     - 623.5
+     - 24.1
+     - 43
+   * - pixel output
+     - port register to east pins
+     - 67
+     - 303.6
+     - 52.4
+     - 237
+
+Route-3 meets every segment, but placement did not keep the unfenced
+stations where the plan puts them:
+
+* The longest pixel-input wire (260 um) runs from the pins to the port
+  registers, inside the port budget. In route-2 those registers sat 89 to
+  212 um from the west edge.
+* The address stations spread along the band, which gives station-to-pin
+  lengths of up to 406 um against the planned 170 um.
+* The hop from the stage 7 rows to the window's shift registers (173 ps) is
+  the tightest register-to-register segment. In route-2 the rows were placed
+  beside their read stations rather than at the window; their places in
+  route-3 were not measured.
+* The tightest hold is 1.4 ps at an SRAM write-data pin, after the final
+  stage swapped that path's cells for RVT ones (``runs/sram_pin_routes.rst``).

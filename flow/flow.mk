@@ -235,3 +235,22 @@ $(HANDOFF_DIR)/jialing_hdr_%.lib: $(FLOW_RESULTS)/6_final.odb $(HANDOFF_SPEF) \
 	HANDOFF_VIEW=$* HANDOFF_SDC=$(HANDOFF_DIR)/driverless.sdc $(HANDOFF_RUN) \
 	    CORNERS=$* RUN_LOG_NAME_STEM=$* run
 
+# BUS SLACK
+# Routed slack of every bus segment in the bus plan, from the final database
+# and parasitics. The stock flow's run target gives the script the flow's
+# corners and libraries.
+BUS_SLACK_THREADS = 4
+BUS_SLACK_REPORTS = $(FLOW_WORK)/reports/asap7/jialing_hdr/base
+BUS_SLACK_ODB = $(FLOW_RESULTS)/6_final.odb
+BUS_SLACK_SPEF = $(FLOW_RESULTS)/6_final.spef
+BUS_SLACK_SDC = $(FLOW_RESULTS)/6_final.sdc
+
+.PHONY: bus_slack
+
+bus_slack: $(BUS_SLACK_ODB) $(BUS_SLACK_SPEF) $(BUS_SLACK_SDC) $(FLOW_PROJECT_DIR)/scripts/bus_slack.tcl
+	mkdir -p $(BUS_SLACK_REPORTS)
+	BUS_SLACK_ODB=$(BUS_SLACK_ODB) BUS_SLACK_SPEF=$(BUS_SLACK_SPEF) BUS_SLACK_SDC=$(BUS_SLACK_SDC) \
+	BUS_SLACK_REPORT=$(BUS_SLACK_REPORTS)/bus_slack.rpt BUS_SLACK_TABLE=$(BUS_SLACK_REPORTS)/bus_slack.rst \
+	BUS_SLACK_THREADS=$(BUS_SLACK_THREADS) \
+	$(FLOW_ORFS) NUM_CORES=$(BUS_SLACK_THREADS) RUN_LOG_NAME_STEM=bus_slack \
+	    RUN_SCRIPT=$(FLOW_PROJECT_DIR)/scripts/bus_slack.tcl run
