@@ -33,8 +33,16 @@ ci:
 	$(PYTHON) scripts/ci.py
 
 # FULL SIGN-OFF
+# Rebuilds the layout from the checkout, runs the sign-off command, then our
+# own checks on the routed design, the hand-off views and the bus slack.
 signoff: $(FLOW_VIEW_LEFS)
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) final
 	signoff run $(CONFIG)
+	$(MAKE) scan_shift vt_share SIM_DEF=$(FINAL_DEF)
+	$(MAKE) four_state check_floorplan
+	$(MAKE) handoff bus_slack
 
 clean:
 	rm -rf build/synth build/flow build/signoff
