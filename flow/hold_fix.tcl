@@ -4,8 +4,10 @@
 # there. The routes stay as they are: the cells of each failing path are
 # swapped for their RVT twins, which have the same pins and outline, and
 # the clock buffer of a failing SRAM for its SLVT twin, which moves the
-# macro's capture edge earlier for all its inputs.
-set hold_margin 3.0
+# macro's capture edge earlier for all its inputs. The sign-off's extraction
+# read the first fixed layout up to 7 ps worse on hold than this one, hence
+# the margin.
+set hold_margin 10.0
 set db [ord::get_db]
 set block [ord::get_db_block]
 

@@ -7,7 +7,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M8 runs along the rails, so a stack from a rail straight to M9 would short
 # to every M8 strap of the other net above it. The rails are fed through M5
-# straps instead. Their stacks to M8 pass V6, whose cuts need 0.34 um in x.
+# straps instead. Their stacks to M8 pass V6, whose cuts need 0.34 um in x,
+# and keep to four rows of cuts, because an M6 pad as tall as the 1.6 um M8
+# strap breaks the deck's 0.64 um limit on M6 width.
 set top_pitch 5.4
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -17,7 +19,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $top_pitch -offset 1.35
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $top_pitch -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.114}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.114} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACROS
@@ -27,4 +29,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # macro keep their M5 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram7_2048x39 fakeram7_256x32} -halo 0.54
-add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch {0.34 0.114}
+add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch {0.34 0.114} -max_rows 4

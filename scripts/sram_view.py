@@ -24,7 +24,9 @@ MARGIN = 0.072
 # width and on its inner edge, and put the 0.011 um end enclosure and the
 # minimum area outside the macro, one via for pins that face north and one
 # for pins that face south. OpenROAD's pin access keeps only one via of each
-# size, so the south via's patch is 0.012 um longer than the north one's.
+# size, so the south via's patch is one grid step longer than the north
+# one's. Neither patch may be an even multiple of 0.024 um long, which the
+# kit's DRC deck forbids.
 PIN_VIAS = """VIA VIA45_SRAM_PIN_N
   LAYER M4 ;
     RECT -0.012 -0.012 0.012 0.072 ;
@@ -36,7 +38,7 @@ END VIA45_SRAM_PIN_N
 
 VIA VIA45_SRAM_PIN_S
   LAYER M4 ;
-    RECT -0.012 -0.084 0.012 0.012 ;
+    RECT -0.012 -0.096 0.012 0.012 ;
   LAYER V4 ;
     RECT -0.012 -0.023 0.012 0.001 ;
   LAYER M5 ;
