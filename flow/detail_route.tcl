@@ -5,16 +5,16 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
 read_def $::env(RESULTS_DIR)/5_2_sram.def
+read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 # SUPPLY CONNECTIONS
 # A DEF carries no global connection rules, and fill added later needs them.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
-read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 
 # SRAM PIN NETS
 # Their routes come from the first pass and stay as they are.

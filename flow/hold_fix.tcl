@@ -8,7 +8,6 @@
 # read the first fixed layout up to 7 ps worse on hold than this one, hence
 # the margin.
 set hold_margin 10.0
-set db [ord::get_db]
 set block [ord::get_db_block]
 
 proc twin {inst flavour} {
