@@ -67,7 +67,7 @@ the hop from the rows at the window (stage 7) to the window's shift
 registers (stage 8).
 
 The figures are estimates, because the SRAM timing views are typical-only
-and serve both corners. They come from route-3 (flow commit 3ad8bf3), on the
+and serve both corners. They come from route-4 (flow commit 4c15bed), on the
 final stage's own extraction. The table is ``bus_slack.rst`` as the script
 wrote it.
 
@@ -83,195 +83,196 @@ wrote it.
    * - metadata
      - west pins to port register
      - 130
-     - 101.5
-     - 41.9
+     - 129.9
+     - 35.7
      - 35
    * - metadata
      - west port to W/3
      - 130
-     - 408.1
-     - 56.4
-     - 246
+     - 415.5
+     - 54.7
+     - 245
    * - metadata
      - W/3 to 2W/3
      - 130
-     - 285.7
-     - 115.4
+     - 274.9
+     - 118.3
      - 248
    * - metadata
      - 2W/3 to east port
      - 130
-     - 415.2
-     - 96.7
+     - 417.6
+     - 88.3
      - 245
    * - metadata
      - port register to east pins
      - 129
-     - 258.2
-     - 18.6
+     - 275.1
+     - 12.3
      - 32
    * - pixel input
      - west pins to port register
      - 28
-     - 181.7
-     - 18.5
+     - 166.2
+     - 21.1
      - 260
    * - pixel input
      - west port to W/4
      - 29
-     - 542.9
-     - 26.2
+     - 556.7
+     - 13.4
      - 166
    * - pixel input
      - W/4 to centre
      - 29
-     - 482.6
-     - 16.9
+     - 508.6
+     - 13.6
      - 156
    * - line-buffer address
      - centre to west station
      - 50
-     - 257.8
-     - 22.7
+     - 239.7
+     - 12.2
      - 281
    * - line-buffer address
      - centre to east station
      - 50
-     - 219.2
+     - 216.3
      - 16.6
-     - 397
+     - 412
    * - line-buffer address
      - west station to macros, slots 0-2
      - 222
-     - 209.3
-     - 1.4
+     - 289.7
+     - 19.6
      - 377
    * - line-buffer address
      - east station to macros, slots 3-5
      - 222
-     - 269.9
-     - 15.2
+     - 270.6
+     - 12.2
      - 406
    * - line-buffer address
      - west read select to slots 0-2
      - 75
-     - 207.0
-     - 78.1
-     - 132
+     - 235.7
+     - 76.4
+     - 131
    * - line-buffer address
      - east read select to slots 3-5
      - 75
-     - 258.2
-     - 71.4
-     - 154
+     - 225.1
+     - 43.6
+     - 153
    * - line-buffer read data
      - slot 0 macros to station
      - 24
-     - 437.8
-     - 191.5
-     - 26
+     - 467.1
+     - 182.4
+     - 84
    * - line-buffer read data
      - slot 1 macros to station
      - 24
-     - 451.6
-     - 191.2
-     - 22
+     - 462.8
+     - 181.8
+     - 79
    * - line-buffer read data
      - slot 2 macros to station
      - 24
-     - 487.2
-     - 172.1
-     - 76
+     - 429.3
+     - 205.5
+     - 25
    * - line-buffer read data
      - slot 3 macros to station
      - 24
-     - 446.1
-     - 192.6
+     - 453.8
+     - 197.1
      - 83
    * - line-buffer read data
      - slot 4 macros to station
      - 24
-     - 405.8
-     - 194.1
-     - 112
+     - 421.1
+     - 198.2
+     - 113
    * - line-buffer read data
      - slot 5 macros to station
      - 24
-     - 445.4
-     - 175.3
+     - 431.2
+     - 204.7
      - 85
    * - line-buffer read data
      - slot 0 station to window
      - 24
-     - 703.3
-     - 4.2
-     - 14
+     - 713.3
+     - 11.7
+     - 16
    * - line-buffer read data
      - slot 1 station to window
      - 24
-     - 652.8
-     - 5.1
-     - 94
+     - 649.8
+     - 14.0
+     - 95
    * - line-buffer read data
      - slot 2 station to window
      - 24
-     - 630.6
-     - 6.2
-     - 90
+     - 639.5
+     - 11.7
+     - 91
    * - line-buffer read data
      - slot 3 station to window
      - 24
-     - 644.6
-     - 19.9
-     - 8
+     - 679.8
+     - 16.8
+     - 6
    * - line-buffer read data
      - slot 4 station to window
      - 24
-     - 669.3
-     - 20.0
-     - 49
+     - 660.3
+     - 16.7
+     - 47
    * - line-buffer read data
      - slot 5 station to window
      - 24
-     - 684.0
-     - 22.7
+     - 682.2
+     - 19.0
      - 11
    * - line-buffer read data
      - rows at the window to the shift
      - 168
-     - 173.0
-     - 47.5
-     - 307
+     - 137.5
+     - 49.2
+     - 313
    * - pixel output
      - centre to 3W/4
      - 68
-     - 592.7
-     - 16.1
-     - 36
+     - 580.0
+     - 16.6
+     - 35
    * - pixel output
      - 3W/4 to east port
      - 68
-     - 623.5
-     - 24.1
-     - 43
+     - 606.6
+     - 17.1
+     - 42
    * - pixel output
      - port register to east pins
      - 67
-     - 303.6
-     - 52.4
+     - 288.9
+     - 47.2
      - 237
 
-Route-3 meets every segment, but placement did not keep the unfenced
+Route-4 meets every segment, but placement did not keep the unfenced
 stations where the plan puts them:
 
 * The longest pixel-input wire (260 um) runs from the pins to the port
   registers, inside the port budget. In route-2 those registers sat 89 to
   212 um from the west edge.
 * The address stations spread along the band, which gives station-to-pin
-  lengths of up to 406 um against the planned 170 um.
-* The hop from the stage 7 rows to the window's shift registers (173 ps) is
+  lengths of up to 412 um against the planned 170 um.
+* The hop from the stage 7 rows to the window's shift registers (138 ps) is
   the tightest register-to-register segment. In route-2 the rows were placed
   beside their read stations rather than at the window; their places in
-  route-3 were not measured.
-* The tightest hold is 1.4 ps at an SRAM write-data pin, after the final
-  stage swapped that path's cells for RVT ones (``runs/sram_pin_routes.rst``).
+  route-4 were not measured.
+* The tightest hold is 11.7 ps, from a read station to the window; the SRAM
+  write-data pins keep 12.2 ps after the final stage's Vt swap
+  (``runs/sram_pin_routes.rst``).

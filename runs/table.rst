@@ -99,3 +99,27 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - 104 tracks
      - 1,656 router; 1 open net
      - ``sram_access.rst``
+   * - route-3
+     - 3ad8bf3
+     - two-pass detailed route, GDS, sign-off (stopped after timing)
+     - 7
+     - 65,268 at the final stage
+     - n/a
+     - +28.5 flow; sign-off setup met
+     - 0
+     - sign-off -3.6 SS (4 endpoints), -0.1 FF
+     - 497 tracks
+     - SRAM pass 0; deck M4.W.5 1,188, M4.W.3 980, M6.W.2 2,493
+     - ``sram_pin_routes.rst``
+   * - route-4
+     - 4c15bed
+     - two-pass detailed route, GDS, full sign-off
+     - 7
+     - 65,790 at the final stage
+     - n/a
+     - +40.6 (sign-off, extracted)
+     - 0
+     - +11.7 SS, +7.0 FF, both modes (sign-off)
+     - 244 tracks
+     - deck M4.W.5 1,162; routing check 54 in its first strip (not ended)
+     - ``sram_pin_routes.rst``

@@ -13,12 +13,16 @@ tall.
 
 ![Routed layout, N = 7: line-buffer macros along the south edge, response banks along the north edge, cell density over the logic band](runs/layout_routed.png)
 
-**Status: not signed off.** The block is routed and streamed, and the full
-sign-off has run on it (run route-2); the misses are listed in
-`signoff/pending`. Setup and functional hold are met at every corner on
-extracted wires. The detailed route still has 1,656 router violations, 815
-of them at SRAM pins that face the end of a macro supply strap, and one open
-net.
+**Status: not signed off.** The block is routed and streamed by `make final`
+alone, and the full sign-off ran on the layout of run route-4 (commit
+4c15bed); every check but routing and IR drop had ended when this README was
+written, and the misses are listed in `signoff/pending`. Setup and hold are
+met in both modes at every corner on extracted wires, and LVS finds no open
+or short. The turned SRAM pins are the open item: their pin vias pass
+OpenROAD's routing checker but not the kit's DRC deck (M4.W.5, 1,162
+markers). The routing check's first strip and a bare check by hand also find
+end-of-line markers at the same pins and in the logic band
+(`runs/sram_pin_routes.rst`).
 
 RTL freeze: the RTL is frozen at commit afb3ec9 (NUM_DIRECTIONS 7 from commit
 404e873). From here an RTL change needs a reason from a report, a review or a
@@ -34,45 +38,54 @@ timing rests on the typical-only macro views, so every slack is an estimate.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | 1.1 GHz, slack >= 0 | +48.7 ps func (TT +220, FF +279), extracted, routed | route-2, 5447526 |
-| hold at SS and FF | slack >= 0 | func +2.5 ps SS, +2.3 ps FF; shift -34.8 ps SS (5 endpoints, open) | route-2, 5447526 |
-| clocks | built trees, port registers near the mean arrival | sign-off clocks check passes (13 of 13) | route-2, 5447526 |
-| control clock | 550 MHz, clk / 2 | timed as a related clock; met | route-2, 5447526 |
-| size | about 50,000 placed cells, 20 SRAMs | 50,940 placed before the clock tree, 64,986 after repair and routing; 20 SRAMs | route-2, 5447526 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | 1.1 GHz, slack >= 0 | +40.6 ps func (TT +206.8, FF +279.1), extracted, routed | route-4, 4c15bed |
+| hold at SS and FF | slack >= 0 | func +11.7 ps SS, +7.0 ps FF; shift +11.7 ps SS, +7.0 ps FF | route-4, 4c15bed |
+| clocks | built trees, port registers near the mean arrival | sign-off clocks check passes (13 of 13) | route-4, 4c15bed |
+| control clock | 550 MHz, clk / 2 | timed as a related clock; met | route-4, 4c15bed |
+| size | about 50,000 placed cells, 20 SRAMs | 51,128 placed before the clock tree, 65,790 at the final stage; 20 SRAMs | route-4, 4c15bed |
 | `NUM_DIRECTIONS` | 4 to 12, nearest 50,000 placed | 7 (N = 8 placed 54,829) | trial_size, fcd1c7b |
 | outline | 5:1 from 52% starting utilization | 702.00 x 140.40 um core, 51.8% | place-n7, 4903792 |
-| layers | signal M1 to M7, grid M8 and M9 | signals on M2 to M7; grid on M1, M5, M8, M9 | route-2, 5447526 |
-| SLVT share | at most 28% of cells | 11.5% placed, 14.3% synthesized | place-n7, 4903792 |
-| static IR drop | within 3% a rail | 0.94% on VDD (sign-off, estimate: SRAM power from the specification's figures); VSS not yet in | route-2, 5447526 |
-| power | none set | 121 mW at TT on the workload (sign-off, estimate) | route-2, 5447526 |
-| routing and LVS | clean | 1,656 router violations, 1 open net (open) | route-2, 5447526 |
-| throughput | 2 pixels a cycle | 2.000, RTL and routed netlist | bench and gatesim, 5447526 |
-| pixel latency | at most 3 line times + 48 cycles | 3 line times + 34 cycles on every pixel, RTL and routed netlist | bench and gatesim, 5447526 |
-| metadata latency | exactly 4 cycles | 4 on every beat, RTL and routed netlist | bench and gatesim, 5447526 |
+| layers | signal M1 to M7, grid M8 and M9 | signals on M2 to M7; grid on M1, M5, M8, M9 | route-4, 4c15bed |
+| SLVT share | at most 28% of cells | 7.7% of 65,994 cells, routed (RVT 4.0%) | route-4, 4c15bed |
+| static IR drop | within 3% a rail | the sign-off drop check had not ended at landing; placement estimate 2.41% VDD, 2.76% VSS (default activity) | route-4, 4c15bed |
+| power | none set | sign-off power check passes; about 90 mW at TT on the workload, summed from its per-instance table (estimate: SRAM power from the macros' typical Liberty) | route-4, 4c15bed |
+| LVS | clean | no open, short or port fault | route-4, 4c15bed |
+| routing | clean | the check had not ended at landing: 54 markers in its first strip, 50 at the SRAM pin rows; a bare OpenROAD check by hand finds 697, 202 at the pin rows (open) | route-4, 4c15bed |
+| DRC | no class beyond a stock block's | 1,162 markers of M4.W.5 at the SRAM pin vias (open) | route-4, 4c15bed |
+| slew | 0.32 ns | 1 pin over at SS, 0.525 ns on a hold buffer of an SRAM net (open) | route-4, 4c15bed |
+| bus plan | routed slack per segment | every segment meets; tightest setup 129.9 ps, hold 11.7 ps (`doc/bus_plan.rst`) | route-4, 4c15bed |
+| throughput | 2 pixels a cycle | 2.000, RTL and routed netlist | bench and gatesim, 4c15bed |
+| pixel latency | at most 3 line times + 48 cycles | 3 line times + 34 cycles on every pixel, RTL and routed netlist | bench and gatesim, 4c15bed |
+| metadata latency | exactly 4 cycles | 4 on every beat, RTL and routed netlist | bench and gatesim, 4c15bed |
 | direction hysteresis | one cycle across both lanes | one register stage of multiplexers | RTL |
-| bench, coverage, mutants, gatesim, equiv, rtl, crossings | pass | all pass; mutants 30 of 30 and 20 of 20 caught | route-2, 5447526 |
+| bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid | pass | all pass | route-4, 4c15bed |
+| scan shift, routed netlist | every chain shifts | 8 chains of 1,350 to 1,351 flops pass | route-4, 4c15bed |
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model and its cases,
 the full RTL at size (frozen), the self-checking testbench, the constraints
 of both modes, synthesis with equivalence, the floorplan, power grid, scan
-swap and stitching, placement, the clock trees, a routed and streamed layout
-with the full sign-off run on it, the scan shift simulation, the four-state
-netlist simulation and the Vt-share check.
+swap and stitching, placement, the clock trees, both routing passes, fill,
+the final database and GDS from `make final` alone, the full sign-off on
+that layout, the scan shift simulation on the routed netlist, the four-state
+netlist simulation, the Vt-share check, the bus plan's routed slack per
+segment, and the hand-off views (GDS, LEF abstract, Liberty per corner,
+netlist, SPEF, SDC) from `make handoff`.
 
-Open:
+Open (each in `signoff/pending` with its figure):
 
-- the 1,656 router violations at the turned SRAM pins and their neighbours,
-  and the one open net; the committed flow stops after global routing, so
-  route-2's detailed route and GDS were run by hand (`runs/sram_access.rst`);
-- hold in the shift mode, the 0.32 ns slew limit on 50 pins, and a buffer on
-  `rst_n` (`signoff/pending`);
-- the routing and drc checks and the VSS drop of route-2, which had not
-  finished when this README was written (power and macros pass, VDD drops
-  0.94%);
-- the bus plan's routed slack per segment;
-- the timing model and the LEF abstract for hand-off.
+- the SRAM pin vias break the deck's minimum width for wrong-way M4
+  (M4.W.5); three different attempts at the turned pins are recorded in
+  `runs/sram_access.rst` and `runs/sram_pin_routes.rst`, and the next step
+  needs either a macro view from the memory's owner or a reviewed change to
+  the macro arrangement;
+- the routing check's markers at the same pin rows;
+- one hold buffer on an SRAM net over the slew limit.
+
+Not yet done: an ECO stage of its own (the hold fix runs inside the final
+stage), the timing models at the typical corner, and placement that keeps
+the unfenced bus stations where the bus plan puts them.
 
 ## Layout
 
@@ -109,3 +122,12 @@ sign-off run on the placed design and the floorplan check, and ends with a
 pass and fail count. Single steps are `make bench`, `make synth`,
 `make equiv`, `make place` and `make early`. `make cases` regenerates the
 cases after a change to the model.
+
+The layout beyond placement runs outside CI. `make final` builds the clock
+trees, both routing passes, fill, the final database, its extraction and the
+GDS in `build/flow/` (placement and these took 20 minutes on 8 cores for
+route-4). `make handoff` writes the hand-off views into `build/handoff/` and
+`make bus_slack` times the bus plan's segments. `make signoff` does all of this from a clean checkout, runs
+the sign-off command (about an hour) and then our own checks on the routed
+design: the scan shift simulation, the Vt share, the four-state simulation
+and the floorplan check.
