@@ -124,8 +124,10 @@ Sign-off on route-4 (``signoff run`` in full, one run):
   checker passes. Route-2's routing check never ended, so this class of
   marker was not seen before.
 * Also passed: clocks (13 of 13), sdc, constrained and exceptions.
-* Not ended at landing: the routing check's other strips and the IR-drop
-  check.
+* ir passes: the static drop is 1.37% on VDD (9.6 mV at 0.7 V) and 1.05%
+  on VSS at the 84 bump points, an estimate resting on the SRAM power of
+  the macros' views.
+* Not ended at landing: the routing check's other strips.
 
 The rows that route-2 needed for lvs, parasitics, port buffers and
 shift-mode hold were removed from ``signoff/pending``. Our own checks on the

@@ -15,14 +15,14 @@ tall.
 
 **Status: not signed off.** The block is routed and streamed by `make final`
 alone, and the full sign-off ran on the layout of run route-4 (commit
-4c15bed); every check but routing and IR drop had ended when this README was
-written, and the misses are listed in `signoff/pending`. Setup and hold are
-met in both modes at every corner on extracted wires, and LVS finds no open
-or short. The turned SRAM pins are the open item: their pin vias pass
-OpenROAD's routing checker but not the kit's DRC deck (M4.W.5, 1,162
-markers). The routing check's first strip and a bare check by hand also find
-end-of-line markers at the same pins and in the logic band
-(`runs/sram_pin_routes.rst`).
+4c15bed); every check but routing had ended when this README was written,
+and the misses are listed in `signoff/pending`. Setup and hold are met in
+both modes at every corner on extracted wires, LVS finds no open or short,
+and the static drop is 1.37% at most. The turned SRAM pins are the open
+item: their pin vias pass OpenROAD's routing checker but not the kit's DRC
+deck (M4.W.5, 1,162 markers). The routing check's first strip and a bare
+check by hand also find end-of-line markers at the same pins and in the
+logic band (`runs/sram_pin_routes.rst`).
 
 RTL freeze: the RTL is frozen at commit afb3ec9 (NUM_DIRECTIONS 7 from commit
 404e873). From here an RTL change needs a reason from a report, a review or a
@@ -47,7 +47,7 @@ timing rests on the typical-only macro views, so every slack is an estimate.
 | outline | 5:1 from 52% starting utilization | 702.00 x 140.40 um core, 51.8% | place-n7, 4903792 |
 | layers | signal M1 to M7, grid M8 and M9 | signals on M2 to M7; grid on M1, M5, M8, M9 | route-4, 4c15bed |
 | SLVT share | at most 28% of cells | 7.7% of 65,994 cells, routed (RVT 4.0%) | route-4, 4c15bed |
-| static IR drop | within 3% a rail | the sign-off drop check had not ended at landing; placement estimate 2.41% VDD, 2.76% VSS (default activity) | route-4, 4c15bed |
+| static IR drop | within 3% a rail | 1.37% on VDD (9.6 mV of 0.7 V), 1.05% on VSS; sign-off ir passes (estimate: SRAM power from the macros' views) | route-4, 4c15bed |
 | power | none set | sign-off power check passes; about 90 mW at TT on the workload, summed from its per-instance table (estimate: SRAM power from the macros' typical Liberty) | route-4, 4c15bed |
 | LVS | clean | no open, short or port fault | route-4, 4c15bed |
 | routing | clean | the check had not ended at landing: 54 markers in its first strip, 50 at the SRAM pin rows; a bare OpenROAD check by hand finds 697, 202 at the pin rows (open) | route-4, 4c15bed |
