@@ -114,15 +114,12 @@ Sign-off on route-4 (``signoff run`` in full, one run):
   pin vias, on 213 of the die's 1,065 windows. M6.W.2 and M4.W.3 are gone.
 * electrical: one pin over the slew limit, ``hold10010/Y`` at 0.525 ns at SS,
   a hold buffer on an SRAM net.
-* routing: the check's first strip (x < 173 um) has 54 markers, 50 of them
-  at the line-buffer pin rows (51 end-of-line keep-outs on M4). A bare
+* routing: the check had not ended at landing. It checks each strip of
+  the die at three tile sizes, and its reports at the coarsest tiles hold
+  231 markers, 197 of them at the SRAM pin rows (195 end-of-line keep-outs
+  on M4, where the pin vias meet the wires that leave them). A bare
   OpenROAD ``drt::check_drc`` of the whole final DEF, run by hand, reports
-  697 markers, 202 of them at the SRAM pin rows; it also counts false
-  markers at its tiles' edges (72 against the sign-off's 54 in that strip).
-  The rest lie in the logic band, mostly end-of-line keep-outs on M3 to M5
-  and corner spacing on M2, on wires of the main router, which its own
-  checker passes. Route-2's routing check never ended, so this class of
-  marker was not seen before.
+  697, because it also counts false markers at its tiles' edges.
 * Also passed: clocks (13 of 13), sdc, constrained and exceptions.
 * ir passes: the static drop is 1.37% on VDD (9.6 mV at 0.7 V) and 1.05%
   on VSS at the 84 bump points, an estimate resting on the SRAM power of

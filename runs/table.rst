@@ -121,5 +121,5 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - 0
      - +11.7 SS, +7.0 FF, both modes (sign-off)
      - 244 tracks
-     - deck M4.W.5 1,162; routing check 54 in its first strip (not ended)
+     - deck M4.W.5 1,162; routing check 231 so far (not ended)
      - ``sram_pin_routes.rst``

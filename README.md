@@ -20,9 +20,9 @@ and the misses are listed in `signoff/pending`. Setup and hold are met in
 both modes at every corner on extracted wires, LVS finds no open or short,
 and the static drop is 1.37% at most. The turned SRAM pins are the open
 item: their pin vias pass OpenROAD's routing checker but not the kit's DRC
-deck (M4.W.5, 1,162 markers). The routing check's first strip and a bare
-check by hand also find end-of-line markers at the same pins and in the
-logic band (`runs/sram_pin_routes.rst`).
+deck (M4.W.5, 1,162 markers), and the routing check's reports so far hold
+231 markers, 197 of them end-of-line keep-outs at the same pin rows
+(`runs/sram_pin_routes.rst`).
 
 RTL freeze: the RTL is frozen at commit afb3ec9 (NUM_DIRECTIONS 7 from commit
 404e873). From here an RTL change needs a reason from a report, a review or a
@@ -50,7 +50,7 @@ timing rests on the typical-only macro views, so every slack is an estimate.
 | static IR drop | within 3% a rail | 1.37% on VDD (9.6 mV of 0.7 V), 1.05% on VSS; sign-off ir passes (estimate: SRAM power from the macros' views) | route-4, 4c15bed |
 | power | none set | sign-off power check passes; about 90 mW at TT on the workload, summed from its per-instance table (estimate: SRAM power from the macros' typical Liberty) | route-4, 4c15bed |
 | LVS | clean | no open, short or port fault | route-4, 4c15bed |
-| routing | clean | the check had not ended at landing: 54 markers in its first strip, 50 at the SRAM pin rows; a bare OpenROAD check by hand finds 697, 202 at the pin rows (open) | route-4, 4c15bed |
+| routing | clean | the check had not ended at landing; its strip reports hold 231 markers at its coarsest tiles, 197 of them at the SRAM pin rows (open) | route-4, 4c15bed |
 | DRC | no class beyond a stock block's | 1,162 markers of M4.W.5 at the SRAM pin vias (open) | route-4, 4c15bed |
 | slew | 0.32 ns | 1 pin over at SS, 0.525 ns on a hold buffer of an SRAM net (open) | route-4, 4c15bed |
 | bus plan | routed slack per segment | every segment meets; tightest setup 129.9 ps, hold 11.7 ps (`doc/bus_plan.rst`) | route-4, 4c15bed |
