@@ -117,7 +117,8 @@ Sign-off on route-4 (``signoff run`` in full, one run):
 * routing: the check had not ended at landing. It checks each strip of
   the die at three tile sizes, and its reports at the coarsest tiles hold
   231 markers, 197 of them at the SRAM pin rows (195 end-of-line keep-outs
-  on M4, where the pin vias meet the wires that leave them). A bare
+  on M4, most likely where the pin vias meet the wires that leave them,
+  not yet traced). A bare
   OpenROAD ``drt::check_drc`` of the whole final DEF, run by hand, reports
   697, because it also counts false markers at its tiles' edges.
 * Also passed: clocks (13 of 13), sdc, constrained and exceptions.
