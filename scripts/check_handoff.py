@@ -4,22 +4,12 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import Report  # noqa: E402
+
 CLOCKS = ("clk", "ctrl_clk")
 # LEF and DEF coordinates are held to the 1 nm database grid.
 GRID = 0.001
-
-
-class Report:
-    def __init__(self):
-        self.passed = 0
-        self.failed = 0
-
-    def check(self, name, ok, detail=""):
-        print(f"{'PASS' if ok else 'FAIL'} {name}{': ' + detail if detail else ''}")
-        if ok:
-            self.passed += 1
-        else:
-            self.failed += 1
 
 
 class Abstract:
