@@ -99,6 +99,42 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - 104 tracks
      - 1,656 router; 1 open net
      - ``sram_access.rst``
+   * - sram-a
+     - uncommitted (d032289 in part)
+     - detailed route, stopped
+     - 7
+     - 51,127 placed
+     - n/a
+     - +8.9 placed
+     - 0
+     - n/a
+     - n/a
+     - 1,185 router (pin vias refused)
+     - ``sram_pin_routes.rst`` (A)
+   * - sram-b
+     - uncommitted (d032289 in part)
+     - SRAM nets rerouted by OpenROAD after the router, stopped
+     - 7
+     - 51,127 placed
+     - n/a
+     - +14.4 placed
+     - 0
+     - n/a
+     - n/a
+     - DRT-1231 on 37 pins of other nets
+     - ``sram_pin_routes.rst`` (B)
+   * - sram-c
+     - uncommitted (d032289 in part)
+     - SRAM nets routed first by OpenROAD, stopped
+     - 7
+     - 51,127 placed
+     - n/a
+     - +14.4 placed
+     - 0
+     - n/a
+     - n/a
+     - 89 left at VIA45 patches
+     - ``sram_pin_routes.rst`` (C)
    * - route-3
      - 3ad8bf3
      - two-pass detailed route, GDS, sign-off (stopped after timing)
