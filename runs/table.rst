@@ -103,7 +103,7 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - uncommitted (d032289 in part)
      - detailed route, stopped
      - 7
-     - 51,127 placed
+     - not recorded
      - n/a
      - +8.9 placed
      - 0
@@ -115,7 +115,7 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - uncommitted (d032289 in part)
      - SRAM nets rerouted by OpenROAD after the router, stopped
      - 7
-     - 51,127 placed
+     - not recorded
      - n/a
      - +14.4 placed
      - 0
@@ -127,7 +127,7 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - uncommitted (d032289 in part)
      - SRAM nets routed first by OpenROAD, stopped
      - 7
-     - 51,127 placed
+     - not recorded
      - n/a
      - +14.4 placed
      - 0
