@@ -6,16 +6,6 @@ if {![info exists ::straps_have_resistance]} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set ::straps_have_resistance 1
-
-  # HOLD ON EXTRACTED WIRES
-  set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_hold.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_hold.spef
-  }
-  source [file join [file dirname [info script]] hold_fix.tcl]
   return
 }
 

@@ -78,10 +78,18 @@ $(FLOW_WORK)/detail_route.done: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_PROJECT_DIR)/
 	touch $@
 
 final: route $(FLOW_WORK)/final.inputs
+	$(MAKE) -f $(FLOW_MAKEFILE) $(FLOW_RESULTS)/6_1_fill.odb
 	$(FLOW_ORFS) finish
 	$(MAKE) -f $(FLOW_MAKEFILE) route_image
 
 route_image: $(FLOW_WORK)/route.png
+
+# ECO
+# flow/eco.tcl mends the last hold misses on the routed database by swapping
+# cells for twins of the same outline, and writes the database that the
+# final stage reads in place of the stock fill step's copy.
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/final.inputs
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco run
 
 check_floorplan: $(FLOW_VIEW_LEFS)
 	python3 $(FLOW_PROJECT_DIR)/scripts/check_floorplan.py \
@@ -161,7 +169,7 @@ $(FLOW_WORK)/route.inputs: $(FLOW_WORK)/cts.inputs $(FLOW_PROJECT_DIR)/flow/rout
 	touch $@
 
 $(FLOW_WORK)/final.inputs: $(FLOW_WORK)/route.inputs $(FLOW_PROJECT_DIR)/flow/final.tcl \
-		$(FLOW_PROJECT_DIR)/flow/hold_fix.tcl
+		$(FLOW_PROJECT_DIR)/flow/eco.tcl $(FLOW_PROJECT_DIR)/flow/hold_fix.tcl
 	rm -f $(FLOW_RESULTS)/6_*
 	touch $@
 

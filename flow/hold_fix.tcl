@@ -8,6 +8,12 @@
 # read the first fixed layout up to 7 ps worse on hold than this one, hence
 # the margin.
 set hold_margin 10.0
+
+# An RVT twin drives more weakly: on route-4 a BUFx2 that drove three SRAM
+# inputs over 239 um rose from 0.28 to 0.54 ns of slew at SS, against the
+# library's 0.32 ns. A swap that takes an output over the limit, less the
+# flow's slew margin, is undone.
+set slew_cap [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
 set block [ord::get_db_block]
 
 proc twin {inst flavour} {
@@ -48,9 +54,17 @@ for {set round 1} {$round <= 4} {incr round} {
       }
       set inst [$block findInst [get_full_name [get_property $pin instance]]]
       set master [twin $inst R]
-      if {$master ne "NULL"} {
+      if {$master ne "NULL" && ![info exists kept([$inst getName])]} {
+        set original [$inst getMaster]
         $inst swapMaster $master
-        incr changed
+        if {[get_property $pin slew_max] > $slew_cap} {
+          $inst swapMaster $original
+          set kept([$inst getName]) 1
+          puts [format "hold fix: %s kept as %s, slew over %.0f ps as %s" [$inst getName] \
+            [$original getName] $slew_cap [$master getName]]
+        } else {
+          incr changed
+        }
       }
     }
   }

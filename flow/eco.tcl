@@ -1,0 +1,32 @@
+# ECO ON THE ROUTED DATABASE
+# Reads the routed and filled database, extracts its wires, mends the last
+# hold misses with hold_fix.tcl and writes the result as the database that
+# the final stage reads. The kit has no metal fill, so the stock step in
+# this place is a plain copy, which this stage replaces. Cells are only
+# swapped for twins of the same outline and pins, so every wire stays.
+set_thread_count $::env(NUM_CORES)
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(RESULTS_DIR)/5_route.odb
+read_sdc $::env(RESULTS_DIR)/5_route.sdc
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
+}
+
+set slew_before [sta::max_slew_violation_count]
+source [file join [file dirname [info script]] hold_fix.tcl]
+set slew_after [sta::max_slew_violation_count]
+puts [format "eco: %d pins over the slew limit before, %d after" $slew_before $slew_after]
+if {$slew_after > $slew_before} {
+  error "eco: the hold fix added slew violations"
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
