@@ -27,6 +27,11 @@ foreach net [$block getNets] {
 }
 puts "detailed route: [llength $sram_nets] routed SRAM nets kept"
 
+# KEEP-OUT PAST THE PIN VIAS
+source [file join [file dirname [info script]] pin_keep_out.tcl]
+set keep_outs [pin_keep_outs $block]
+puts "detailed route: [llength $keep_outs] M4 keep-outs past the pin vias"
+
 # GLOBAL AND DETAILED ROUTES
 source $::env(FASTROUTE_TCL)
 global_route
@@ -34,6 +39,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_router_drc.rpt \
   -droute_end_iter 64 -verbose 1
 foreach net $sram_nets {
   $net setDoNotTouch 0
+}
+foreach obstruction $keep_outs {
+  odb::dbObstruction_destroy $obstruction
 }
 
 # ROUTE SUMMARY

@@ -67,7 +67,8 @@ route: cts $(FLOW_WORK)/route.inputs
 # 5_1_grt.odb, and its result goes back into the flow's database for fill and
 # the final stage.
 $(FLOW_WORK)/detail_route.done: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_PROJECT_DIR)/flow/route_export.tcl \
-		$(FLOW_PROJECT_DIR)/flow/sram_pin_route.tcl $(FLOW_PROJECT_DIR)/flow/detail_route.tcl
+		$(FLOW_PROJECT_DIR)/flow/sram_pin_route.tcl $(FLOW_PROJECT_DIR)/flow/detail_route.tcl \
+		$(FLOW_PROJECT_DIR)/flow/pin_keep_out.tcl
 	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/route_export.tcl RUN_LOG_NAME_STEM=5_2_route_export run
 	ROUTE_LEFS="$(FLOW_LEFS)" ROUTE_THREADS=$(FLOW_THREADS) ROUTE_ITERATIONS=20 \
 	ROUTE_DEF_IN=$(FLOW_RESULTS)/5_2_global.def ROUTE_DEF_OUT=$(FLOW_RESULTS)/5_2_sram.def \

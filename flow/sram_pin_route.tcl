@@ -32,6 +32,11 @@ foreach net [$block getNets] {
 }
 puts "sram routes: [dict size $sram_nets] nets, [llength $others] left to the main router"
 
+# KEEP-OUT PAST THE PIN VIAS
+source [file join [file dirname [info script]] pin_keep_out.tcl]
+set keep_outs [pin_keep_outs $block]
+puts "sram routes: [llength $keep_outs] M4 keep-outs past the pin vias"
+
 # ROUTES
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -40,5 +45,8 @@ detailed_route -output_drc $::env(ROUTE_DRC) -droute_end_iter $::env(ROUTE_ITERA
   -drc_report_iter_step 4 -verbose 1
 foreach net $others {
   $net clearSpecial
+}
+foreach obstruction $keep_outs {
+  odb::dbObstruction_destroy $obstruction
 }
 write_def $::env(ROUTE_DEF_OUT)
