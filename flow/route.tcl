@@ -4,6 +4,13 @@
 # inputs over 239 um at 0.37 ns after extraction, against the library's
 # 0.32 ns. Slew is repaired once more on the global routes, and the moved
 # cells' nets are routed again.
+#
+# The scan enable's leaf nets drive up to 129 SE pins in a tight cluster.
+# Their global-route estimate gave 0.24 ns at the far pins and extraction
+# of the detailed routes 0.33 ns (route-5's first layout, 13 pins over).
+# Nets of more than 96 loads are split here, which touches only those
+# leaves and one net of 99 loads.
+set_max_fanout 96 [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
