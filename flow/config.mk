@@ -1,5 +1,7 @@
 FLOW_PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_SCRIPTS := $(FLOW_PROJECT_DIR)/flow
+# The hooks are read from the work folder's copies, which flow/flow.mk
+# replaces only when their content changes.
+FLOW_SCRIPTS := $(WORK_HOME)/src/flow
 
 export PLATFORM = asap7
 export DESIGN_NAME = jialing_hdr

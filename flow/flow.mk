@@ -6,6 +6,7 @@ FLOW_WORK ?= $(FLOW_PROJECT_DIR)/build/flow
 FLOW_NETLIST ?= $(FLOW_PROJECT_DIR)/build/synth/jialing_hdr.v
 FLOW_SDC ?= $(FLOW_PROJECT_DIR)/build/synth/jialing_hdr.sdc
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/jialing_hdr/base
+FLOW_SRC = $(FLOW_WORK)/src
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS = 8
@@ -36,10 +37,10 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: floorplan place image check_floorplan test_check_floorplan cts route final route_image
 
-floorplan: $(FLOW_WORK)/floorplan.inputs
+floorplan: flow_sources $(FLOW_WORK)/floorplan.inputs
 	$(FLOW_ORFS) floorplan
 
-place: floorplan $(FLOW_WORK)/place.inputs $(FLOW_WORK)/place_report.inputs
+place: flow_sources floorplan $(FLOW_WORK)/place.inputs $(FLOW_WORK)/place_report.inputs
 	$(FLOW_ORFS) place
 	$(MAKE) -f $(FLOW_MAKEFILE) image
 
@@ -51,10 +52,10 @@ image: $(FLOW_WORK)/layout.png
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 
-cts: $(FLOW_WORK)/cts.inputs
+cts: flow_sources $(FLOW_WORK)/cts.inputs
 	$(FLOW_ORFS) cts
 
-route: cts $(FLOW_WORK)/route.inputs
+route: flow_sources cts $(FLOW_WORK)/route.inputs
 	$(FLOW_ORFS) SKIP_DETAILED_ROUTE=1 $(FLOW_RESULTS)/5_2_route.odb
 	$(MAKE) -f $(FLOW_MAKEFILE) $(FLOW_WORK)/detail_route.done
 	$(FLOW_ORFS) route
@@ -66,19 +67,19 @@ route: cts $(FLOW_WORK)/route.inputs
 # 5_2_route.odb as global routing left it, so this stage starts from
 # 5_1_grt.odb, and its result goes back into the flow's database for fill and
 # the final stage.
-$(FLOW_WORK)/detail_route.done: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_PROJECT_DIR)/flow/route_export.tcl \
-		$(FLOW_PROJECT_DIR)/flow/sram_pin_route.tcl $(FLOW_PROJECT_DIR)/flow/detail_route.tcl \
-		$(FLOW_PROJECT_DIR)/flow/pin_keep_out.tcl
-	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/route_export.tcl RUN_LOG_NAME_STEM=5_2_route_export run
+$(FLOW_WORK)/detail_route.done: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SRC)/flow/route_export.tcl \
+		$(FLOW_SRC)/flow/sram_pin_route.tcl $(FLOW_SRC)/flow/detail_route.tcl \
+		$(FLOW_SRC)/flow/pin_keep_out.tcl
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SRC)/flow/route_export.tcl RUN_LOG_NAME_STEM=5_2_route_export run
 	ROUTE_LEFS="$(FLOW_LEFS)" ROUTE_THREADS=$(FLOW_THREADS) ROUTE_ITERATIONS=20 \
 	ROUTE_DEF_IN=$(FLOW_RESULTS)/5_2_global.def ROUTE_DEF_OUT=$(FLOW_RESULTS)/5_2_sram.def \
 	ROUTE_DRC=$(FLOW_WORK)/reports/asap7/jialing_hdr/base/5_route_drc.rpt \
-	    openroad -no_init -no_splash -exit $(FLOW_PROJECT_DIR)/flow/sram_pin_route.tcl \
+	    openroad -no_init -no_splash -exit $(FLOW_SRC)/flow/sram_pin_route.tcl \
 	    > $(FLOW_WORK)/logs/asap7/jialing_hdr/base/5_2_route_sram.log 2>&1
-	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route run
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SRC)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route run
 	touch $@
 
-final: route $(FLOW_WORK)/final.inputs
+final: flow_sources route $(FLOW_WORK)/final.inputs
 	$(MAKE) -f $(FLOW_MAKEFILE) $(FLOW_RESULTS)/6_1_fill.odb
 	$(FLOW_ORFS) finish
 	$(MAKE) -f $(FLOW_MAKEFILE) route_image
@@ -90,7 +91,7 @@ route_image: $(FLOW_WORK)/route.png
 # cells for twins of the same outline, and writes the database that the
 # final stage reads in place of the stock fill step's copy.
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/final.inputs
-	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco run
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SRC)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco run
 
 check_floorplan: $(FLOW_VIEW_LEFS)
 	python3 $(FLOW_PROJECT_DIR)/scripts/check_floorplan.py \
@@ -128,60 +129,80 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	cp $< $@
 
 # SRAM VIEWS
+# A view is replaced only when its content changes (see STAGE INPUTS).
 $(FLOW_VIEWS)/%.lef: $(FLOW_PLATFORM)/lef/%.lef $(FLOW_PROJECT_DIR)/scripts/sram_view.py
 	mkdir -p $(@D)
-	python3 $(FLOW_PROJECT_DIR)/scripts/sram_view.py --lef $< --out $@
+	python3 $(FLOW_PROJECT_DIR)/scripts/sram_view.py --lef $< --out $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # OUTLINE
-$(FLOW_WORK)/outline.mk: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_PROJECT_DIR)/scripts/floorplan.py $(FLOW_VIEW_LEFS)
-	python3 $(FLOW_PROJECT_DIR)/scripts/floorplan.py --netlist $< \
+$(FLOW_WORK)/outline.mk: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SRC)/scripts/floorplan.py $(FLOW_VIEW_LEFS)
+	python3 $(FLOW_SRC)/scripts/floorplan.py --netlist $< \
 	    $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(FLOW_LEFS))) \
-	    --out $@ | tee $(FLOW_WORK)/outline.log
+	    --out $@.new | tee $(FLOW_WORK)/outline.log
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # STAGE INPUTS
+# A stage runs again when the content of a file that it reads changes, not
+# its date, so that a new checkout of the same files starts nothing. The
+# flow reads every script and setting of flow/ and the scripts below
+# through a copy in $(FLOW_SRC), which is replaced only when the checkout's
+# file differs, and the stock flow's hooks point there too (flow/config.mk).
 # A changed hook removes the databases from its stage on, so that the stock
 # flow starts again there. It follows the other hooks itself.
+FLOW_SRC_FILES = $(patsubst $(FLOW_PROJECT_DIR)/%,$(FLOW_SRC)/%,$(wildcard $(addprefix $(FLOW_PROJECT_DIR)/, \
+	flow/*.tcl flow/*.mk tools/pnr.mk scripts/floorplan.py scripts/layout_image.tcl)))
+
+.PHONY: FORCE flow_sources
+FORCE:
+
+$(FLOW_SRC)/%: $(FLOW_PROJECT_DIR)/% FORCE
+	@mkdir -p $(@D)
+	@if ! cmp -s $< $@; then cp $< $@; echo "changed: $*"; fi
+
+flow_sources: $(FLOW_SRC_FILES)
+
 $(FLOW_WORK)/floorplan.inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
-		$(FLOW_WORK)/outline.mk $(FLOW_PROJECT_DIR)/flow/config.mk $(FLOW_VIEW_LEFS) \
-		$(FLOW_PROJECT_DIR)/flow/pin_order.tcl $(FLOW_PROJECT_DIR)/flow/scan_swap.tcl \
-		$(FLOW_PROJECT_DIR)/flow/floorplan.tcl $(FLOW_PROJECT_DIR)/flow/tapcell.tcl \
-		$(FLOW_PROJECT_DIR)/flow/pdn.tcl $(FLOW_PROJECT_DIR)/flow/pdn_pin_edges.tcl \
-		$(FLOW_PROJECT_DIR)/flow/flow.mk $(FLOW_PROJECT_DIR)/tools/pnr.mk
+		$(FLOW_WORK)/outline.mk $(FLOW_SRC)/flow/config.mk $(FLOW_VIEW_LEFS) \
+		$(FLOW_SRC)/flow/pin_order.tcl $(FLOW_SRC)/flow/scan_swap.tcl \
+		$(FLOW_SRC)/flow/floorplan.tcl $(FLOW_SRC)/flow/tapcell.tcl \
+		$(FLOW_SRC)/flow/pdn.tcl $(FLOW_SRC)/flow/pdn_pin_edges.tcl \
+		$(FLOW_SRC)/flow/flow.mk $(FLOW_SRC)/tools/pnr.mk
 	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
 	touch $@
 
-$(FLOW_WORK)/place.inputs: $(FLOW_WORK)/floorplan.inputs $(FLOW_PROJECT_DIR)/flow/scan_stitch.tcl
+$(FLOW_WORK)/place.inputs: $(FLOW_WORK)/floorplan.inputs $(FLOW_SRC)/flow/scan_stitch.tcl
 	rm -f $(FLOW_RESULTS)/3_*
 	touch $@
 
-$(FLOW_WORK)/place_report.inputs: $(FLOW_WORK)/place.inputs $(FLOW_PROJECT_DIR)/flow/place.tcl
+$(FLOW_WORK)/place_report.inputs: $(FLOW_WORK)/place.inputs $(FLOW_SRC)/flow/place.tcl
 	rm -f $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.*
 	touch $@
 
-$(FLOW_WORK)/cts.inputs: $(PLACED_ODB) $(FLOW_PROJECT_DIR)/flow/config.mk \
-		$(FLOW_PROJECT_DIR)/flow/flow.mk $(FLOW_PROJECT_DIR)/tools/pnr.mk \
-		$(FLOW_PROJECT_DIR)/flow/cts.tcl $(FLOW_PROJECT_DIR)/flow/cts_repair.tcl \
-		$(FLOW_PROJECT_DIR)/flow/stage_report.tcl
+$(FLOW_WORK)/cts.inputs: $(PLACED_ODB) $(FLOW_SRC)/flow/config.mk \
+		$(FLOW_SRC)/flow/flow.mk $(FLOW_SRC)/tools/pnr.mk \
+		$(FLOW_SRC)/flow/cts.tcl $(FLOW_SRC)/flow/cts_repair.tcl \
+		$(FLOW_SRC)/flow/stage_report.tcl
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	touch $@
 
-$(FLOW_WORK)/route.inputs: $(FLOW_WORK)/cts.inputs $(FLOW_PROJECT_DIR)/flow/route.tcl
+$(FLOW_WORK)/route.inputs: $(FLOW_WORK)/cts.inputs $(FLOW_SRC)/flow/route.tcl
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	touch $@
 
-$(FLOW_WORK)/final.inputs: $(FLOW_WORK)/route.inputs $(FLOW_PROJECT_DIR)/flow/final.tcl \
-		$(FLOW_PROJECT_DIR)/flow/eco.tcl $(FLOW_PROJECT_DIR)/flow/hold_fix.tcl
+$(FLOW_WORK)/final.inputs: $(FLOW_WORK)/route.inputs $(FLOW_SRC)/flow/final.tcl \
+		$(FLOW_SRC)/flow/eco.tcl $(FLOW_SRC)/flow/hold_fix.tcl
 	rm -f $(FLOW_RESULTS)/6_*
 	touch $@
 
 # PICTURES
 FLOW_IMAGE = LAYOUT_LEFS='$(FLOW_LEFS)' QT_QPA_PLATFORM=offscreen \
-	openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
+	openroad -exit -no_init -threads $(FLOW_THREADS) $(FLOW_SRC)/scripts/layout_image.tcl
 
-$(FLOW_WORK)/layout.png: $(PLACED_DEF) $(FLOW_VIEW_LEFS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
+$(FLOW_WORK)/layout.png: $(PLACED_DEF) $(FLOW_VIEW_LEFS) $(FLOW_SRC)/scripts/layout_image.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ $(FLOW_IMAGE)
 
-$(FLOW_WORK)/route.png: $(FINAL_DEF) $(FLOW_VIEW_LEFS) $(FLOW_PROJECT_DIR)/scripts/layout_image.tcl
+$(FLOW_WORK)/route.png: $(FINAL_DEF) $(FLOW_VIEW_LEFS) $(FLOW_SRC)/scripts/layout_image.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIDTH=1200 $(FLOW_IMAGE)
 
 # HAND-OFF VIEWS
