@@ -125,7 +125,9 @@ Sign-off on route-4 (``signoff run`` in full, one run):
 * ir passes: the static drop is 1.37% on VDD (9.6 mV at 0.7 V) and 1.05%
   on VSS at the 84 bump points, an estimate resting on the SRAM power of
   the macros' views.
-* Not ended at landing: the routing check's other strips.
+* Not ended at landing: the routing check's other strips. It was run again
+  alone on the same layout later and found 197 markers; the cause and the
+  fix are in ``final_pass.rst``.
 
 The rows that route-2 needed for lvs, parasitics, port buffers and
 shift-mode hold were removed from ``signoff/pending``. Our own checks on the

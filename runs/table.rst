@@ -157,5 +157,29 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - 0
      - +11.7 SS, +7.0 FF, both modes (sign-off)
      - 244 tracks
-     - deck M4.W.5 1,162; routing check 231 so far (not ended)
-     - ``sram_pin_routes.rst``
+     - deck M4.W.5 1,162; routing check 197 (run alone on the same layout)
+     - ``sram_pin_routes.rst``, ``final_pass.rst``
+   * - route-5
+     - 17b9fd5
+     - pin keep-outs, slew repair after hold, ECO stage, GDS (not signed off)
+     - 7
+     - 65,791 at the final stage
+     - n/a
+     - +33.3 flow
+     - 0
+     - +13.1 SS, +9.3 FF (flow)
+     - 244 tracks
+     - SRAM pass 0; router 1,524 (pin-via patches only); 13 SE pins over the slew limit
+     - ``final_pass.rst``
+   * - route-6
+     - 713f1f3
+     - as route-5 with nets over 96 loads split; GDS, full sign-off
+     - 7
+     - 65,796 at the final stage
+     - n/a
+     - +40.8 (sign-off, extracted)
+     - 0
+     - +13.3 SS, +6.7 FF, both modes (sign-off)
+     - 244 tracks
+     - deck M4.W.5 1,162; routing check clean; no slew miss
+     - ``final_pass.rst``
