@@ -67,7 +67,7 @@ the hop from the rows at the window (stage 7) to the window's shift
 registers (stage 8).
 
 The figures are estimates, because the SRAM timing views are typical-only
-and serve both corners. They come from route-4 (flow commit 4c15bed), on the
+and serve both corners. They come from route-6 (flow commit 713f1f3), on the
 final stage's own extraction. The table is ``bus_slack.rst`` as the script
 wrote it.
 
@@ -83,196 +83,197 @@ wrote it.
    * - metadata
      - west pins to port register
      - 130
-     - 129.9
-     - 35.7
+     - 133.0
+     - 35.4
      - 35
    * - metadata
      - west port to W/3
      - 130
-     - 415.5
-     - 54.7
+     - 442.7
+     - 51.7
      - 245
    * - metadata
      - W/3 to 2W/3
      - 130
-     - 274.9
-     - 118.3
+     - 264.3
+     - 119.3
      - 248
    * - metadata
      - 2W/3 to east port
      - 130
-     - 417.6
-     - 88.3
+     - 418.1
+     - 86.3
      - 245
    * - metadata
      - port register to east pins
      - 129
-     - 275.1
-     - 12.3
+     - 274.8
+     - 13.2
      - 32
    * - pixel input
      - west pins to port register
      - 28
-     - 166.2
-     - 21.1
+     - 167.1
+     - 20.3
      - 260
    * - pixel input
      - west port to W/4
      - 29
-     - 556.7
+     - 550.4
      - 13.4
      - 166
    * - pixel input
      - W/4 to centre
      - 29
-     - 508.6
+     - 505.3
      - 13.6
      - 156
    * - line-buffer address
      - centre to west station
      - 50
-     - 239.7
-     - 12.2
+     - 269.0
+     - 12.7
      - 281
    * - line-buffer address
      - centre to east station
      - 50
-     - 216.3
-     - 16.6
+     - 219.1
+     - 16.8
      - 412
    * - line-buffer address
      - west station to macros, slots 0-2
      - 222
-     - 289.7
-     - 19.6
+     - 332.8
+     - 17.6
      - 377
    * - line-buffer address
      - east station to macros, slots 3-5
      - 222
-     - 270.6
-     - 12.2
+     - 276.7
+     - 13.5
      - 406
    * - line-buffer address
      - west read select to slots 0-2
      - 75
-     - 235.7
-     - 76.4
+     - 251.9
+     - 72.4
      - 131
    * - line-buffer address
      - east read select to slots 3-5
      - 75
-     - 225.1
-     - 43.6
+     - 221.9
+     - 45.3
      - 153
    * - line-buffer read data
      - slot 0 macros to station
      - 24
-     - 467.1
-     - 182.4
+     - 480.4
+     - 183.9
      - 84
    * - line-buffer read data
      - slot 1 macros to station
      - 24
-     - 462.8
-     - 181.8
+     - 461.1
+     - 183.3
      - 79
    * - line-buffer read data
      - slot 2 macros to station
      - 24
-     - 429.3
-     - 205.5
+     - 427.4
+     - 206.6
      - 25
    * - line-buffer read data
      - slot 3 macros to station
      - 24
-     - 453.8
-     - 197.1
+     - 454.1
+     - 198.8
      - 83
    * - line-buffer read data
      - slot 4 macros to station
      - 24
-     - 421.1
-     - 198.2
+     - 421.2
+     - 199.9
      - 113
    * - line-buffer read data
      - slot 5 macros to station
      - 24
-     - 431.2
-     - 204.7
-     - 85
+     - 430.7
+     - 205.9
+     - 74
    * - line-buffer read data
      - slot 0 station to window
      - 24
-     - 713.3
-     - 11.7
+     - 709.3
+     - 12.4
      - 16
    * - line-buffer read data
      - slot 1 station to window
      - 24
-     - 649.8
-     - 14.0
+     - 642.1
+     - 14.9
      - 95
    * - line-buffer read data
      - slot 2 station to window
      - 24
-     - 639.5
-     - 11.7
+     - 636.4
+     - 12.0
      - 91
    * - line-buffer read data
      - slot 3 station to window
      - 24
-     - 679.8
-     - 16.8
+     - 676.4
+     - 19.1
      - 6
    * - line-buffer read data
      - slot 4 station to window
      - 24
-     - 660.3
-     - 16.7
+     - 657.9
+     - 18.9
      - 47
    * - line-buffer read data
      - slot 5 station to window
      - 24
-     - 682.2
-     - 19.0
+     - 678.4
+     - 20.8
      - 11
    * - line-buffer read data
      - rows at the window to the shift
      - 168
-     - 137.5
-     - 49.2
+     - 166.0
+     - 47.5
      - 313
    * - pixel output
      - centre to 3W/4
      - 68
-     - 580.0
-     - 16.6
+     - 577.1
+     - 16.8
      - 35
    * - pixel output
      - 3W/4 to east port
      - 68
-     - 606.6
-     - 17.1
+     - 611.9
+     - 15.4
      - 42
    * - pixel output
      - port register to east pins
      - 67
-     - 288.9
-     - 47.2
+     - 303.0
+     - 48.8
      - 237
 
-Route-4 meets every segment, but placement did not keep the unfenced
+Route-6 meets every segment, but placement did not keep the unfenced
 stations where the plan puts them:
 
-* The longest pixel-input wire (260 um) runs from the pins to the port
-  registers, inside the port budget. In route-2 those registers sat 89 to
-  212 um from the west edge.
+* The tightest setup slack, 133.0 ps, is from the metadata pins to their
+  port registers, inside the port budget. The longest pixel-input wire
+  (260 um, 167.1 ps) also runs from the pins to the port registers. In
+  route-2 those registers sat 89 to 212 um from the west edge.
 * The address stations spread along the band, which gives station-to-pin
   lengths of up to 412 um against the planned 170 um.
-* The hop from the stage 7 rows to the window's shift registers (138 ps) is
-  the tightest register-to-register segment. In route-2 the rows were placed
-  beside their read stations rather than at the window; their places in
-  route-4 were not measured.
-* The tightest hold is 11.7 ps, from a read station to the window; the SRAM
-  write-data pins keep 12.2 ps after the final stage's Vt swap
-  (``runs/sram_pin_routes.rst``).
+* The hop from the stage 7 rows to the window's shift registers (166.0 ps)
+  is the tightest register-to-register segment. In route-2 the rows were
+  placed beside their read stations rather than at the window; their places
+  in route-6 were not measured.
+* The tightest hold is 12.0 ps, from a read station to the window; the
+  segments from the address stations to the SRAM inputs keep 13.5 ps or
+  more after the ECO stage's Vt swaps (``runs/final_pass.rst``).
