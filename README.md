@@ -86,9 +86,11 @@ Open (in `signoff/pending` with its figure):
   change to the memory arrangement.
 
 Not yet done: the timing models at the typical corner, placement that keeps
-the unfenced bus stations where the bus plan puts them, and a repeat of
-placement in a second work folder to show that it gives the same database
-(route-5 and route-6 reuse route-4's placed database).
+the unfenced bus stations where the bus plan puts them, and placement that
+repeats across work folders. It does not yet: the CI rehearsal of commit
+f9474b5 placed 51,332 cells where route-4's folder has 51,128 (route-5 and
+route-6 reuse route-4's placed database), and `runs/first_route.rst`
+records an earlier such difference.
 
 ## Layout
 
