@@ -85,12 +85,13 @@ Open (in `signoff/pending` with its figure):
   next step needs either a macro view from the memory's owner or a reviewed
   change to the memory arrangement.
 
-Not yet done: the timing models at the typical corner, placement that keeps
-the unfenced bus stations where the bus plan puts them, and placement that
-repeats across work folders. It does not yet: the CI rehearsal of commit
-f9474b5 placed 51,332 cells where route-4's folder has 51,128 (route-5 and
-route-6 reuse route-4's placed database), and `runs/first_route.rst`
-records an earlier such difference.
+Not yet done: the timing models at the typical corner, and placement that
+keeps the unfenced bus stations where the bus plan puts them.
+
+Placement repeats across work folders now: the CI rehearsal of commit
+f9474b5, in a fresh clone, placed a DEF equal to the one that route-4 to
+route-6 share (the same SHA-256 once comments and paths are left out). The
+difference that `runs/first_route.rst` records came from an earlier flow.
 
 ## Layout
 
