@@ -85,16 +85,17 @@ file                      corner     content
                                      where the pin order placed them, VDD and VSS on
                                      M9, and M1 to M9 obstructed over the whole block
 ``jialing_hdr.v``                    the routed netlist without filler and tap cells
-``jialing_hdr.spef``      both       parasitics of the routed design
+``jialing_hdr.spef``      all        parasitics of the routed design
 ``jialing_hdr.sdc``                  functional constraints as the timer holds them
                                      after the tree, with propagated clocks and port
                                      delays counted from a register's clock pin
 ``jialing_hdr_slow.lib``  slow (SS)  timing model of the block as one cell
+``jialing_hdr_typ.lib``   typ (TT)   timing model of the block as one cell
 ``jialing_hdr_fast.lib``  fast (FF)  timing model of the block as one cell
 ========================  =========  ================================================
 
 Each timing model is written in a session that loads only its own corner's
-libraries. With both corners loaded, the fast model would take the slow
+libraries. With several corners loaded, the fast model would take the slow
 corner's clock-to-output and hide hold misses at the top. The session reads the
 SPEF before the constraints and again after them, with the clocks propagated,
 so every arc includes the block's own clock tree. The models are written from
@@ -112,8 +113,9 @@ What the views leave out:
 
 * The SRAM macros have a typical view only, which the constraints derate by
   10%. Both models rest on it, so their figures are estimates.
-* There is no typical model, because the flow closes the slow and fast corners
-  only.
+* The flow closes the slow and fast corners only. The typical model is
+  written from the same routed design with the typical libraries, for a top
+  that signs off at TT as well; the sign-off times the block at TT too.
 * Only functional mode is modelled. ``scan_en`` is held low and has no arcs,
   and shift mode is timed from its own constraints, not from these views.
 * The models drop path exceptions that name a ``-to`` point. ``scan_out``
@@ -121,4 +123,4 @@ What the views leave out:
   time in functional mode.
 * The resets carry only the setup check from their one-period bound.
 * The models carry no power. The figures for analysis are under Power.
-* One SPEF serves both corners, because the extraction rules have one corner.
+* One SPEF serves every corner, because the extraction rules have one corner.

@@ -28,6 +28,8 @@ export ADDITIONAL_LIBS = $(FLOW_MACRO_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FLOW_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FLOW_MACRO_LIBS)
+# The typical libraries serve only the hand-off's typical timing model.
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(FLOW_MACRO_LIBS)
 
 # FLOORPLAN
 # scripts/floorplan.py derives the outline from the netlist's area.

@@ -212,7 +212,7 @@ $(FLOW_WORK)/route.png: $(FINAL_DEF) $(FLOW_VIEW_LEFS) $(FLOW_SRC)/scripts/layou
 # full constraints.
 HANDOFF_DIR ?= $(FLOW_PROJECT_DIR)/build/handoff
 HANDOFF_SPEF ?= $(FLOW_RESULTS)/6_final.spef
-HANDOFF_CORNERS = slow fast
+HANDOFF_CORNERS = slow typ fast
 HANDOFF_THREADS = 4
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/jialing_hdr,.gds .spef .lef .v .sdc $(HANDOFF_CORNERS:%=_%.lib))
 HANDOFF_CASE = $(FLOW_PROJECT_DIR)/tests/cases/check_handoff

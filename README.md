@@ -74,8 +74,9 @@ keep-outs past the SRAM pin vias, fill, the ECO stage, the final database
 and GDS from `make final` alone, the full sign-off on that layout, the scan
 shift simulation on the routed netlist, the four-state netlist simulation,
 the Vt-share check, the bus plan's routed slack per segment, and the
-hand-off views (GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC)
-from `make handoff`.
+hand-off views (GDS, LEF abstract, Liberty at the slow, typical and fast
+corners, netlist, SPEF, SDC) from `make handoff`, checked 11 of 11 on
+route-6.
 
 Open (in `signoff/pending` with its figure):
 
@@ -85,8 +86,8 @@ Open (in `signoff/pending` with its figure):
   next step needs either a macro view from the memory's owner or a reviewed
   change to the memory arrangement.
 
-Not yet done: the timing models at the typical corner, and placement that
-keeps the unfenced bus stations where the bus plan puts them.
+Not yet done: placement that keeps the unfenced bus stations where the bus
+plan puts them.
 
 Placement repeats across work folders now: the CI rehearsal of commit
 f9474b5, in a fresh clone, placed a DEF equal to the one that route-4 to
