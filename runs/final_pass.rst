@@ -134,7 +134,10 @@ command wrote.
   hold the 166.6 um line-buffer macros upright.
 
 The verdict line reads ``SIGNOFF FAIL`` only because of the two pending rows
-for routing and electrical that had nothing left to cover.
+for routing and electrical that had nothing left to cover. With the rows
+removed, ``signoff run --only electrical,routing`` on the same layout passed
+electrical 13 of 13 and routing 5 of 5 (3,239 s; its lines are at the end of
+``signoff_route6.txt``).
 
 Our own checks on route-6
 -------------------------

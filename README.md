@@ -18,9 +18,11 @@ alone, and the full sign-off ran on the layout of run route-6 (flow commit
 713f1f3, figures below from that run). Every check passes except drc, whose
 one rule in breach, M4.W.5 at the turned SRAM pins, is listed in
 `signoff/pending`; the run's verdict line reads FAIL only because the
-pending rows for routing and slew had nothing left to cover, and they are
-removed (its console lines: `runs/signoff_route6.txt`; its figures, written
-by the sign-off command: `runs/signoff.csv`). Setup and hold are met in both modes at every corner on
+pending rows for routing and slew had nothing left to cover. With them
+removed, a run of those two checks alone on the same layout passes both
+(electrical 13 of 13, routing 5 of 5). Console lines of both runs:
+`runs/signoff_route6.txt`; figures, written by the sign-off command:
+`runs/signoff.csv`. Setup and hold are met in both modes at every corner on
 extracted wires, the routing check finds no marker, LVS no open or short,
 no pin is over a slew limit, and the static drop is 1.37% at most. The SRAM
 pin vias break the kit's DRC deck (M4.W.5, 1,162 markers), and mending that
