@@ -4,15 +4,10 @@
 # the final stage reads. The kit has no metal fill, so the stock step in
 # this place is a plain copy, which this stage replaces. Cells are only
 # swapped for twins of the same outline and pins, so every wire stays.
-set_thread_count $::env(NUM_CORES)
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $library
-  }
-}
-read_db $::env(RESULTS_DIR)/5_route.odb
-read_sdc $::env(RESULTS_DIR)/5_route.sdc
+# The stock loader reads the libraries of every corner, the database and
+# the constraints, as it does for the final stage.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
