@@ -71,6 +71,11 @@ global-route estimate had given 0.24 ns at its far pins, so the slew repair
 did not see it. Route-6 adds the fan-out limit, which split the leaves of
 128, 129 and 99 loads.
 
+A trial before route-5 sent route-4's routed database through the new ECO
+stage alone: one pin was over the slew limit before the hold fix swapped
+anything (0.37 ns as SLVT), so the miss had to be mended at global route,
+not only in the hold fix.
+
 Results
 -------
 
@@ -138,6 +143,16 @@ for routing and electrical that had nothing left to cover. With the rows
 removed, ``signoff run --only electrical,routing`` on the same layout passed
 electrical 13 of 13 and routing 5 of 5 (3,239 s; its lines are at the end of
 ``signoff_route6.txt``).
+
+Repeat of route-6
+-----------------
+
+Route-6 was built again from the same placed database in a copy of its
+work folder with the flow of commit a28d57c (the ECO stage loading the
+design with the stock loader; the hand-off's typical libraries added to
+the settings, which start the flow again from the clock tree). The hold fix
+swapped the same 17 cells, the final report gave the same slacks, and the
+final DEF equals route-6's (same SHA-256 without its comment lines).
 
 Our own checks on route-6
 -------------------------

@@ -159,6 +159,18 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - 244 tracks
      - deck M4.W.5 1,162; routing check 197 (run alone on the same layout)
      - ``sram_pin_routes.rst``, ``final_pass.rst``
+   * - route-5-trial
+     - uncommitted (4d93b73 in part)
+     - route-4's routed database through the new ECO stage (not signed off)
+     - 7
+     - 65,790 at the final stage
+     - n/a
+     - +31.1 flow
+     - 0
+     - +12.9 SS, +9.1 FF (flow)
+     - 244 tracks
+     - 1 pin over the slew limit (0.37 ns as SLVT): the miss is there before the hold fix
+     - ``final_pass.rst``
    * - route-5
      - 17b9fd5
      - pin keep-outs, slew repair after hold, ECO stage, GDS (not signed off)
@@ -182,4 +194,16 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - +13.3 SS, +6.7 FF, both modes (sign-off)
      - 244 tracks
      - deck M4.W.5 1,162; routing check clean; no slew miss
+     - ``final_pass.rst``
+   * - route-6-repeat
+     - a28d57c
+     - route-6 built again from the placed database in a copy of its work folder
+     - 7
+     - 65,796 at the final stage
+     - n/a
+     - +32.0 flow
+     - 0
+     - +14.3 SS, +9.6 FF (flow)
+     - 244 tracks
+     - final DEF equal to route-6's
      - ``final_pass.rst``

@@ -15,7 +15,8 @@ tall.
 
 **Status: not signed off.** The block is routed and streamed by `make final`
 alone, and the full sign-off ran on the layout of run route-6 (flow commit
-713f1f3, figures below from that run). Every check passes except drc, whose
+713f1f3, figures below from that run; the flow of commit a28d57c rebuilt
+the same final DEF from the placed database). Every check passes except drc, whose
 one rule in breach, M4.W.5 at the turned SRAM pins, is listed in
 `signoff/pending`; the run's verdict line reads FAIL only because the
 pending rows for routing and slew had nothing left to cover. With them
