@@ -18,7 +18,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $top_pitch -offset 1.35
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $top_pitch -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+
+# The SRAM routing views define a V4 pin via whose M4 patch is 0.17 um tall,
+# and the grid generator took it for every rail stack, which cost M4 half of
+# its tracks under each M5 strap. Built here instead, the stack's M4 patch is
+# one track tall and sits on a track.
+add_pdn_connect -grid core -layers {M2 M5} -dont_use_vias {VIA45_SRAM_PIN.*} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.114} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -40,4 +45,7 @@ define_pdn_grid -name banks -voltage_domains CORE -macro \
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -pitch 2.82 -offset 1.3 \
   -number_of_straps 2
 add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.114} -max_rows 4
+
+# Over the banks M6 is the only free horizontal layer, so their stacks keep to
+# two rows of cuts.
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.34 0.114} -max_rows 2
