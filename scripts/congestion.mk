@@ -29,3 +29,25 @@ congestion_report:
 	python3 $(FLOW_PROJECT_DIR)/scripts/congestion_render.py --dir $(CONGESTION_DIR) \
 	    --log $(CONGESTION_DIR)/logs/congestion.log --prefix $(CONGESTION_PREFIX) \
 	    $(if $(filter 1,$(CONGESTION_ROUTE)),--route-report $(CONGESTION_DIR)/congestion.rpt)
+
+# GRID DROP TRIAL
+# Builds the grid of GRID_TRIAL_PDN again on a work folder's placement and
+# prints the static drop of each rail, fed at the sign-off's bump points.
+GRID_TRIAL_DIR ?= $(FLOW_PROJECT_DIR)/build/grid_trial
+GRID_TRIAL_PDN ?= $(FLOW_PROJECT_DIR)/flow/pdn.tcl
+
+.PHONY: grid_drop_trial
+
+grid_drop_trial:
+	mkdir -p $(GRID_TRIAL_DIR)
+	python3 -c 'import sys, tomllib; \
+	    power = tomllib.load(open(sys.argv[1], "rb"))["power"]["sources"]; \
+	    [open(f"{sys.argv[2]}/sources_{net}.txt", "w").write("".join( \
+	        f"{x}, {y}, 10, {volts}\n" for _, x, y in power[net])) \
+	     for net, volts in (("VDD", 0.63), ("VSS", 0.0))]' \
+	    $(FLOW_PROJECT_DIR)/signoff/jialing_hdr.toml $(GRID_TRIAL_DIR)
+	GRID_TRIAL_DIR=$(GRID_TRIAL_DIR) GRID_TRIAL_PDN=$(GRID_TRIAL_PDN) \
+	    $(FLOW_ORFS) NUM_CORES=1 RESULTS_DIR=$(FLOW_RESULTS) \
+	    LOG_DIR=$(GRID_TRIAL_DIR) REPORTS_DIR=$(GRID_TRIAL_DIR) OBJECTS_DIR=$(GRID_TRIAL_DIR) \
+	    RUN_SCRIPT=$(FLOW_PROJECT_DIR)/scripts/grid_drop_trial.tcl RUN_LOG_NAME_STEM=grid_drop run
+	grep -E '^Net|^Percentage drop' $(GRID_TRIAL_DIR)/grid_drop.log
