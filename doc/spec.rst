@@ -563,8 +563,8 @@ along M8, so four M5 straps 0.12 um wide across each bank, two a net, at
 least 1.3 um from its pin edge, carry them up. Signals use M2 to M7.
 
 The via stacks cost signal tracks where they cross a routing layer. A rail's
-stack to M5 keeps its M4 patch one track tall and on a track, so M4 keeps all
-but one or two of its tracks under each M5 strap, and the bank stacks to M8
+stack to M5 keeps its M4 patch one track tall and on a track, so M4 loses one
+track of a gcell under each M5 strap, and the bank stacks to M8
 keep to two rows of cuts, because M6 is the only horizontal layer over the
 bank row.
 
