@@ -13,6 +13,7 @@ CONGESTION_ROUTE ?= 1
 CONGESTION_TRIAL_TCL ?=
 CONGESTION_PREFIX ?= $(CONGESTION_DIR)/congestion
 CONGESTION_THREADS = 2
+CONGESTION_LAYERS ?=
 
 .PHONY: congestion_report
 
@@ -28,6 +29,7 @@ congestion_report:
 	    RUN_SCRIPT=$(FLOW_PROJECT_DIR)/scripts/congestion_report.tcl RUN_LOG_NAME_STEM=congestion run
 	python3 $(FLOW_PROJECT_DIR)/scripts/congestion_render.py --dir $(CONGESTION_DIR) \
 	    --log $(CONGESTION_DIR)/logs/congestion.log --prefix $(CONGESTION_PREFIX) \
+	    $(if $(CONGESTION_LAYERS),--layers $(CONGESTION_LAYERS)) \
 	    $(if $(filter 1,$(CONGESTION_ROUTE)),--route-report $(CONGESTION_DIR)/congestion.rpt)
 
 # GRID DROP TRIAL

@@ -262,6 +262,7 @@ def main():
     parser.add_argument("--edge", type=float, default=5.0)
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--pictures", type=int, default=3)
+    parser.add_argument("--layers", default="", help="comma-separated layers drawn whatever their overflow")
     arguments = parser.parse_args()
 
     grid = read_grid(arguments.dir / "grid.txt")
@@ -345,8 +346,12 @@ def main():
     # PICTURES
     worst = [layer for layer in sorted(layers, key=lambda l: -sum(
         t for k, (t, _) in overflow.items() if k[0] == l)) if any(k[0] == layer for k in overflow)]
+    asked = [layer for layer in arguments.layers.split(",") if layer]
+    for layer in asked:
+        if layer not in layers:
+            sys.exit(f"congestion render: no layer {layer} in the grid")
     pictures = []
-    for layer in worst[:arguments.pictures]:
+    for layer in asked + [layer for layer in worst[:arguments.pictures] if layer not in asked]:
         path = Path(f"{arguments.prefix}_{layer}.png")
         layer_picture(grid, plan, layer, arguments.width, path)
         pictures.append(str(path))
