@@ -155,15 +155,131 @@ What the runs showed
 * Run to run, with one setting changed, the overflow varied by a factor of
   two, so single runs of 50 against 64 say little.
 
-Open
-----
+What the trials left
+--------------------
 
-The flow now places at 0.45. No trial reached zero overflow. What is left
-lies in single gcells of the dense middle of the band and inside the
-register file's fence, mostly logic of the direction unit, scan links and
-the shadow copies' wires, with at most one track over on any gcell edge.
-The global router stops its rip-up there after six rounds whatever limit
-it is given (30 or 100). A run at 0.45 with the stock 25% reserve cut to
-15% on M4 to M7 still left 25 tracks, so no setting of the estimate
-removes it either; the change was not made. The closing run's own figure
-is in its record.
+The flow places at 0.45. No trial above reached zero overflow. What was left
+lay in single gcells of the dense middle of the band and inside the
+register file's fence, one track over on each, and the global router ended
+its rip-up there after six rounds whatever limit it was given (30 or 100).
+A run at 0.45 with the stock 25% reserve cut to 15% on M4 to M7 still left
+25 tracks, so that change was not made.
+
+The cause: the rail stacks' M4 patch
+------------------------------------
+
+The capacity and usage that global routing stores per gcell show the cause
+(``scripts/congestion_report.tcl``, ``grid.txt``). In an empty part of the
+band M4 reads 3 of 12 tracks used, which is the reserve. Every column of
+gcells under or beside an M5 strap read 9 of 12, every 2.7 um across the
+whole band, so horizontal M4 wires had three free tracks a gcell wherever
+they crossed a strap. All 37 M4 gcells over capacity in closing-3's global
+route lie in such columns (45% of the columns are), and the ones of the
+register file's fence form one column at its east edge, under the strap at
+x = 381.51 um. Usage there reads 13 of 12 where the columns on either side
+read 7 to 10.
+
+The grid's DEF gives the reason. The 35,774 stacks from the M2 rails to the
+M5 straps used ``VIA45_SRAM_PIN_S_1_2_58_58`` for their V4 level, a via
+that the grid generator built from the SRAM routing views' pin via, whose
+M4 patch is 0.104 by 0.170 um. The views define that via for the turned
+line-buffer pins (``sram_pin_routes.rst``), and the generator took it for
+every rail stack from then on. Told not to use it and to put the
+intermediate patches on tracks (``-dont_use_vias``, ``-ongrid {M3 M4}``), it
+builds a stack with a single V3 cut and an M4 patch of 0.104 by 0.024 um on
+an M4 track, and the strap columns read 4 of 12.
+
+The M6 overflow that remained sat at the banks' M5 straps, in the top gcell
+row under the VSS strap at y = 141.21 um, where the M5-to-M8 stacks put
+0.396 um tall M6 pads. Over the bank row M6 is the only horizontal layer,
+so the bank stacks now keep to two rows of cuts. The core grid's M5-to-M8
+stacks keep four: with two, the stand-in drop below rose from 2.40% to
+2.95% on VDD.
+
+Runs
+~~~~
+
+The trials ran placement, the clock tree and global routing on 4 threads
+from the same netlist, each in a work folder of its own. Overflow is the
+global router's own figure after its rip-up, by layer M2/M3/M4/M5/M6/M7,
+and the stored routes after the stage's repairs, which detailed routing
+starts from (``congestion_report.tcl``). Closing-3 is ``make signoff`` from
+a clean clone of 9382e46, stopped in the SRAM pin pass once the fix below
+was found; its global route gave the same figures as slew-grt in
+``table.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - grid against closing-3
+     - cells after global route
+     - setup, slow (ps)
+     - hold, fast (ps)
+     - overflow, first route
+     - overflow after repairs
+   * - closing-3
+     - as 9382e46
+     - 65,272
+     - +25.9
+     - +10.0
+     - 8/0/37/0/42/0 = 87
+     - 69
+   * - g1
+     - core M5 straps at 10.8 um pitch, so half the stacks
+     - 63,701
+     - +40.7
+     - +10.0
+     - 9/0/38/0/19/0 = 66
+     - 50
+   * - g2
+     - rail stacks with their own V4 via, on an M4 track
+     - 66,462
+     - +19.3
+     - +10.1
+     - 0/0/0/0/10/0 = 10
+     - 8
+   * - g3
+     - g2 and bank stacks of two cut rows
+     - 64,700
+     - +22.3
+     - +10.0
+     - 0/0/0/0/1/0 = 1
+     - 0
+   * - closing-4
+     - as g3, commit 59356ff, from a clean clone
+     - 64,700
+     - +22.3
+     - +10.0
+     - 0/0/0/0/1/0 = 1
+     - 0
+
+Halving the stacks (g1) left M4 at 36 tracks after repairs, all again in
+strap columns: each strap still cut M4 to three tracks where a wire crossed
+it. g1 also doubled the stand-in drop, so it was not kept.
+
+Closing-4 reproduced g3 to the cell. Its M4 map after global routing:
+
+.. image:: congestion_closing4_M4.png
+
+Static drop
+~~~~~~~~~~~
+
+Each grid was built again on closing-3's placement and its drop computed at
+the slow corner with the sign-off's bump points and a flat input activity of
+0.2 (``make -f scripts/congestion.mk grid_drop_trial``). These figures only
+compare grids; the drop of record is the sign-off's, in the closing run's
+record, and rests on the macros' typical-only views, so it is an estimate.
+
+==============================================  ======  ======
+grid                                            VDD     VSS
+==============================================  ======  ======
+9382e46                                         2.27%   2.85%
+core M5 straps at 10.8 um pitch (g1)            4.03%   6.77%
+own V4 via, off the M4 tracks                   2.27%   2.86%
+own V4 via, on an M4 track (g2)                 2.40%   2.98%
+g2 and bank stacks of two cut rows (g3)         2.40%   2.99%
+g3 and every M5-to-M8 stack of two cut rows     2.95%   3.73%
+==============================================  ======  ======
+
+The on-track stack costs 0.13 points, from its single V3 cut.
