@@ -272,3 +272,52 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - 87 tracks
      - no pin over the slew limit with scan_en free (global-route estimate)
      - ``closing_run.rst``
+   * - closing-3
+     - 9382e46
+     - ``make signoff`` from a clean clone, stopped in the SRAM pin pass
+       once the grid fix was found
+     - 7
+     - 65,272 after global route (flow)
+     - n/a
+     - +25.9 (flow, global route)
+     - 0
+     - +10.0 FF (flow)
+     - 87 tracks (69 after repairs)
+     - not reached
+     - ``overflow_closure.rst``
+   * - g1
+     - 9382e46, core M5 straps at 10.8 um pitch
+     - global route
+     - 7
+     - 63,701 after global route (flow)
+     - n/a
+     - +40.7 (flow, global route)
+     - 0
+     - +10.0 FF (flow)
+     - 66 tracks (50 after repairs)
+     - not reached
+     - ``overflow_closure.rst``
+   * - g2
+     - 9382e46, rail stacks with their own V4 via on an M4 track
+     - global route
+     - 7
+     - 66,462 after global route (flow)
+     - n/a
+     - +19.3 (flow, global route)
+     - 0
+     - +10.1 FF (flow)
+     - 10 tracks (8 after repairs)
+     - not reached
+     - ``overflow_closure.rst``
+   * - g3
+     - 9382e46, as g2 and bank stacks of two cut rows (committed as 59356ff)
+     - global route
+     - 7
+     - 64,700 after global route (flow)
+     - n/a
+     - +22.3 (flow, global route)
+     - 0
+     - +10.0 FF (flow)
+     - 1 track (0 after repairs)
+     - not reached
+     - ``overflow_closure.rst``
