@@ -3,9 +3,15 @@
 # does not time them, and a few SRAM data inputs lose up to 25 ps of hold
 # there. The routes stay as they are: the cells of each failing path are
 # swapped for their RVT twins, which have the same pins and outline, and
-# the clock buffer of a failing SRAM for its SLVT twin, which moves the
-# macro's capture edge earlier for all its inputs. The wires are those of
-# the sign-off's extraction, so the margin holds at sign-off too.
+# the nearer of the two clock buffers before a failing SRAM that is not
+# SLVT yet for its SLVT twin, which moves the macro's capture edge earlier
+# for all its inputs. Where every data cell of a path is RVT already, the
+# nearest of the three clock cells before the launching flop that is not
+# RVT yet takes its RVT twin (closing-4: a station flop and inverter, both
+# RVT, left an SRAM input 3.0 ps short). Its other flops launch later too,
+# and the next round catches any hold miss that this makes at their
+# inputs. The wires are those of the sign-off's extraction, so the margin
+# holds at sign-off too.
 set hold_margin 10.0
 
 # An RVT twin drives more weakly: on route-4 a BUFx2 that drove three SRAM
@@ -23,6 +29,15 @@ proc twin {inst flavour} {
   return [[ord::get_db] findMaster $twin_name]
 }
 
+proc clock_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
 set swapped 0
 for {set round 1} {$round <= 4} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin \
@@ -32,18 +47,23 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   set changed 0
   foreach path $paths {
+    set changed_before $changed
     set endpoint [get_property $path endpoint]
     set end_inst [$block findInst [get_full_name [get_property $endpoint instance]]]
     if {$end_inst ne "NULL" && [[$end_inst getMaster] isBlock]} {
-      set clock_net [[$end_inst findITerm clk] getNet]
-      foreach iterm [$clock_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set master [twin [$iterm getInst] SL]
-          if {$master ne "NULL"} {
-            [$iterm getInst] swapMaster $master
-            incr changed
-          }
+      set pin [$end_inst findITerm clk]
+      for {set level 0} {$pin ne "NULL" && $level < 2} {incr level} {
+        set driver [clock_driver $pin]
+        if {$driver eq "NULL"} {
+          break
         }
+        set master [twin $driver SL]
+        if {$master ne "NULL"} {
+          $driver swapMaster $master
+          incr changed
+          break
+        }
+        set pin [$driver findITerm A]
       }
     }
     foreach point [get_property $path points] {
@@ -63,6 +83,42 @@ for {set round 1} {$round <= 4} {incr round} {
             [$original getName] $slew_cap [$master getName]]
         } else {
           incr changed
+        }
+      }
+    }
+
+    # Launch clock
+    if {$changed == $changed_before} {
+      set start [get_property $path startpoint]
+      if {![get_property $start is_port]} {
+        set pin [[$block findInst [get_full_name [get_property $start instance]]] findITerm CLK]
+        for {set level 0} {$pin ne "NULL" && $level < 3} {incr level} {
+          set driver [clock_driver $pin]
+          if {$driver eq "NULL"} {
+            break
+          }
+          set master [twin $driver R]
+          if {$master ne "NULL" && ![info exists kept([$driver getName])]} {
+            set original [$driver getMaster]
+            $driver swapMaster $master
+            set kept([$driver getName]) 1
+            set output [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
+            if {[get_property $output slew_max] > $slew_cap} {
+              $driver swapMaster $original
+            } else {
+              puts [format "hold fix: launch clock of %s delayed at %s" \
+                [get_full_name $start] [$driver getName]]
+              incr changed
+            }
+            break
+          }
+          set pin NULL
+          foreach iterm [$driver getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+              set pin $iterm
+            }
+          }
         }
       }
     }
