@@ -225,6 +225,56 @@ no pin over the limit and setup and hold at global route unchanged
 been signed off yet.
 
 
+Closing-3 and closing-4
+-----------------------
+
+Closing-3 is ``make signoff`` from a clean clone of commit 9382e46 (the slew
+fix and its records), started at 16:38. Its global route gave the figures of
+slew-grt (87 tracks of overflow, +25.9 ps at SS), and it was stopped in the
+SRAM pin pass once the cause of the overflow was found
+(``overflow_closure.rst``): the rail stacks' M4 patch. Commit 59356ff
+builds the rail stacks with their own V4 via on an M4 track and gives the
+bank stacks two rows of cuts.
+
+Closing-4 is ``make signoff`` from a clean clone of 59356ff, started at
+17:02. Global routing left 1 track of overflow after its rip-up and none
+after the stage's repairs, with +22.3 ps of setup at SS and +10.0 ps of hold
+at FF (64,700 cells). The SRAM pin pass ended with 260 markers at the class
+(a) pins, the bar script put 216 bars and dropped 210 patches, and the main
+router's own count was 708, the narrow pin vias as before. The final
+database was written at 17:46. The ECO stage then swapped 28 cells and
+stopped with hold at -3.0 ps at FF on its extraction, and the final report
+read -3.9 ps on two SRAM inputs:
+
+::
+
+    Startpoint: u_front.u_line_buffer.u_east_station.write_data[16]$_DFF_P_
+    Endpoint: u_front.u_line_buffer.g_slot[5].u_even.u_macro
+      ...write_data[16]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)        51.93   244.96
+      u_front.u_line_buffer._1203_/Y (INVx8_ASAP7_75t_R)      18.05   263.01
+      ...g_slot[5].u_even.u_macro/wd_in[16]                   33.76   296.77
+      sram_clock_buffer_10/Y (BUFx3_ASAP7_75t_SL)                     243.68
+                                                    -3.91   slack (VIOLATED)
+
+Every cell that the hold fix could swap was at its limit: the flop and the
+inverter were RVT, and the SRAM's clock buffer SLVT. Global routing had
+read +23.3 ps on the same path, because its estimate of the net from the
+inverter to the four macros held 59 um of M2 and 77.5 ps of wire delay,
+where the SRAM pin pass routed it on M4 to M6 with 33.8 ps. Over all 960
+timed SRAM inputs, the final hold slack was within 11.3 ps of the global
+route's figure or better for 99% of them; these two nets lost 22 to 26 ps.
+
+The sign-off had passed lock, size, structure, design, bench, coverage,
+mutants, crossings, equiv, gatesim, placement, rtl and lvs (7 of 7 on the
+new grid) when it was stopped at 18:06, since slack would fail at FF.
+Commit 0e58c0b extends the hold fix: the second clock buffer before a
+failing SRAM may take its SLVT twin, and where no data cell of a path is
+left to swap, the nearest of the three clock cells before the launching
+flop that is not RVT takes its RVT twin. On closing-4's routed database and
+extraction it swapped 41 cells, hold at FF rose to +7.5 ps with one path
+still under the 10 ps target, setup at SS stayed at +37.3 ps and no pin went
+over the slew limit. Closing-5 is the closing run of that commit.
+
 Our own checks on closing-1
 ---------------------------
 
