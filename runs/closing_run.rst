@@ -262,7 +262,8 @@ read +23.3 ps on the same path, because its estimate of the net from the
 inverter to the four macros held 59 um of M2 and 77.5 ps of wire delay,
 where the SRAM pin pass routed it on M4 to M6 with 33.8 ps. Over all 960
 timed SRAM inputs, the final hold slack was within 11.3 ps of the global
-route's figure or better for 99% of them; these two nets lost 22 to 26 ps.
+route's figure or better for 99% of them, and the two failing ones lost 26
+and 22 ps.
 
 The sign-off had passed lock, size, structure, design, bench, coverage,
 mutants, crossings, equiv, gatesim, placement, rtl and lvs (7 of 7 on the

@@ -321,3 +321,16 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - 1 track (0 after repairs)
      - not reached
      - ``overflow_closure.rst``
+   * - closing-4
+     - 59356ff
+     - ``make signoff`` from a clean clone: routed, final database; sign-off
+       stopped after lvs once the hold miss was known
+     - 7
+     - 64,700 after global route (flow)
+     - n/a
+     - +27.8 (flow, final report)
+     - 0
+     - -3.9 FF (flow, two SRAM inputs)
+     - 1 track (0 after repairs)
+     - router's own count 708 (narrow SRAM pin vias); sign-off lvs 7 of 7
+     - ``closing_run.rst``
