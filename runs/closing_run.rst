@@ -1,6 +1,11 @@
 Closing run
 ===========
 
+The closing run of the committed flow is closing-5, ``make signoff`` from a
+clean clone of commit 0e58c0b: SIGNOFF OPEN with drc open on M4.W.5 alone,
+the row in ``signoff/pending``. Closing-1 to closing-4 each ended on one
+cause, recorded below with the commit that removed it.
+
 Closing-1 is ``make signoff`` from a clean clone of commit e2a0540 with an
 empty build folder: synthesis, placement, the clock trees, both routing
 passes, the ECO stage and the final database, then the sign-off command in
@@ -276,6 +281,79 @@ extraction it swapped 41 cells, hold at FF rose to +7.5 ps with one path
 still under the 10 ps target, setup at SS stayed at +37.3 ps and no pin went
 over the slew limit. Closing-5 is the closing run of that commit.
 
+Closing-5
+---------
+
+Closing-5 is ``make signoff`` from a clean clone of commit 0e58c0b with an
+empty build folder, started at 18:06. Up to the ECO stage it repeated
+closing-4 cell for cell: 64,700 cells and +22.3 ps of setup after global
+routing, 1 track of overflow after the router's rip-up and none after the
+stage's repairs, 260 markers left by the SRAM pin pass, 216 bars and 210
+dropped patches, and the main router's own count of 708 narrow pin vias. The
+ECO stage swapped 41 cells and ended at +7.5 ps of hold at FF and +37.3 ps of
+setup at SS on OpenROAD's extraction, with one path under the 10 ps target.
+The final database was written at 18:53 and the sign-off ran from 18:54 to
+20:33 on 12 threads. Its verdict (console lines in ``signoff_closing5.txt``,
+recorded figures in ``signoff.csv``):
+
+::
+
+    SIGNOFF OPEN jialing_hdr (not signed off): 27 passed; open: drc;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The routing check passed 5 of 5 (no marker, open or short), electrical 13 of
+13 with no pin over a limit (worst slew 0.250 ns at SS), and slack 42 of 42.
+drc is open on M4.W.5 alone, with 206 markers in the deck's sample of 213
+windows, all at line-buffer pin vias (103 of the 137 routed line-buffer pins
+in the sample), none at a bank (133 bank pins in the sample, all 600 entered
+along M4). The line buffers carry 708 narrow pin vias, 212 bars and 4 stock
+``VIA45``. The 85,510 markers of the 14 rules that stock blocks break too
+are not judged (115,085 in 15 rules on closing-2), and the new rail stacks
+added no rule to the judged ones. Our own checks passed: scan shift (8
+chains of 1,350 to 1,351 flops, 6 lockup latches, 40 s), Vt share (4,960
+SLVT of 64,904 cells, 7.64%), four-state simulation, the floorplan check (63
+of 63) and the hand-off check (21 of 21); the bus slack ran, and every
+segment meets (``doc/bus_plan.rst``). ``make signoff`` ended at 20:35.
+
+The static drop rose from 1.48% to 1.83% on VDD and from 1.42% to 1.72% on
+VSS against closing-2, at the same bank macros. The grid trial had put the
+single V3 cut of the on-track stack at +0.13 points on its stand-in
+analysis; the sign-off's figures rose by 0.34 and 0.30 points and stay
+under the 3% limit. Both are estimates on the SRAMs' typical-only views.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Closing-2 (9be3878) is the last complete sign-off before the slew, grid and
+hold changes. Slack and drop are the sign-off's, on its own extraction.
+
+==========================================  ============================  ============================
+figure                                      closing-2                     closing-5
+==========================================  ============================  ============================
+verdict                                     FAIL (electrical), drc open   OPEN, drc open only
+drc, M4.W.5 markers in the sample           182 (182 line buffer,         206 (206 line buffer,
+                                            0 bank)                       0 bank)
+drc, pins with the narrow via on the die    708                           708
+drc, other rules judged                     none                          none
+router's checker (sign-off routing)         0                             0
+router's own count                          708                           708
+global-route overflow, first / repaired     87 tracks / not measured      1 / 0 tracks
+setup, func, SS / TT / FF (ps)              +37.2 / +213.0 / +293.7       +37.3 / +224.7 / +285.8
+hold, func, SS / TT / FF (ps)               +22.3 / +15.9 / +10.0         +24.3 / +14.4 / +7.5
+hold, shift, SS / TT / FF (ps)              +22.3 / +15.9 / +10.0         +24.3 / +14.4 / +7.5
+clock skew / port skew, SS (ps)             56.2 / 34.2                   58.0 / 39.4 (limit 45.5)
+slew, worst pin (ns, limit 0.32)            0.386, 11 pins over           0.250, no pin over
+cells (sign-off placement, no fill or tap)  65,456                        64,904
+SLVT share                                  11.3%                         7.64%
+signal wire (um)                            642,813                       633,426
+power at TT (mW)                            120.5                         120.4
+static drop VDD / VSS                       1.48% / 1.42%                 1.83% / 1.72%
+==========================================  ============================  ============================
+
+M4 now carries the most signal wire (184,652 um,
+against 139,109 um on closing-2), and M2 and M6 less, since the strap
+columns no longer cut it.
+
 Our own checks on closing-1
 ---------------------------
 
@@ -297,4 +375,5 @@ Not run or not judged
 * The sign-off's LVS traces metal and vias to the cells' pins. ASAP7 has no
   LVS deck, and no device was extracted.
 * ``rtl`` left 866 of 33,649 compare points to 20,000 random cycles.
-* Global routing did not reach zero overflow (``overflow_closure.rst``).
+* Closing-1 and closing-2 entered detailed routing with overflow; closing-5
+  entered it with none (``overflow_closure.rst``).

@@ -334,3 +334,18 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - 1 track (0 after repairs)
      - router's own count 708 (narrow SRAM pin vias); sign-off lvs 7 of 7
      - ``closing_run.rst``
+   * - closing-5
+     - 0e58c0b
+     - ``make signoff`` from a clean clone: routed, final database, full
+       sign-off (SIGNOFF OPEN, drc M4.W.5 only), own checks, hand-off, bus
+       slack
+     - 7
+     - 64,904 at sign-off
+     - 9,252.6
+     - +37.3 (sign-off, SS)
+     - 0
+     - +7.5 FF (sign-off)
+     - 1 track (0 after repairs)
+     - deck M4.W.5 206 (sample), 708 pins on the die; routing check clean;
+       no slew miss
+     - ``closing_run.rst``

@@ -11,27 +11,31 @@ confidences per clock to the Bayer pipe. It is one flat block in ASAP7 at
 the response table in eight more, on a strip five times as long as it is
 tall.
 
-![Routed layout of closing-2, N = 7: line-buffer macros in three rows along the south edge, response banks upright along the north edge east of the centre](runs/layout_routed.png)
+![Routed layout of closing-5, N = 7: line-buffer macros in three rows along the south edge, response banks upright along the north edge east of the centre](runs/layout_routed.png)
 
-**Status: not signed off.** The closing run, closing-1, is `make signoff`
-from a clean clone of commit e2a0540 with an empty build folder: it rebuilt
-the layout, ran the full sign-off and our own checks, and wrote the hand-off
-views (`runs/closing_run.rst`). Its verdict is SIGNOFF FAIL. The routing
-check found 13 spacing markers at four response-bank pins, where the router
-dropped a via on the pin from inside the bank's edge. Commit 9be3878
-removes that cause. Its own closing run, closing-2, ends SIGNOFF FAIL: it passes
-the routing check and its drc finds M4.W.5 alone (182 markers), but its
-electrical check fails on 11 scan-enable pins over the
-slew limit at SS (0.386 ns against 0.32 ns). The flow's timer did not see
-them, because the functional constraints hold `scan_en` constant; commit
-20f1f84 lets the slew repair see that tree, judged at global route only. drc is open on
-one rule, M4.W.5, listed in `signoff/pending`: 206 markers in the deck's
-sample of 213 of the die's 1,065 windows, all at line-buffer pins, from 708
-line-buffer pins on the die whose only legal entry is narrower than the rule
-(`runs/sram_pin_access.rst`). Every other check passes or has nothing to
-judge (frozen, antenna, rebuilt, levels, faults and record are N/A). Console lines:
-`runs/signoff_closing1.txt` and `runs/signoff_closing2.txt`; figures of
-closing-2, written by the sign-off command: `runs/signoff.csv`.
+**Status: not signed off.** The closing run, closing-5, is `make signoff`
+from a clean clone of commit 0e58c0b with an empty build folder: it rebuilt
+the layout, ran the full sign-off in both modes at SS, TT and FF, our own
+checks, the hand-off views and the bus slack (`runs/closing_run.rst`). Its
+verdict is SIGNOFF OPEN: 27 checks pass, and drc is open on one
+rule, M4.W.5, the row listed in `signoff/pending`. The deck found 206
+markers in its sample of 213 of the die's 1,065 windows, all at line-buffer
+pins (103 pins), from 708 line-buffer pins on the die whose only legal entry
+is narrower than the rule (`runs/sram_pin_access.rst`); no bank pin and no
+other rule has a marker. This is a limit of the kit's SRAM abstract under
+the forced turn of the line buffers, so the block is not signed off while
+the row stands. Frozen, antenna, rebuilt, levels, faults and record are
+N/A.
+
+Closing-5 follows four closing runs, each ended by one cause that the next
+commit removed: routing markers at four response-bank pins (closing-1,
+fixed in 9be3878), the slew of one scan-enable leaf that the flow's timer
+did not see (closing-2, 20f1f84), global-route overflow from the rail
+stacks' M4 patch (closing-3, stopped at global route; 59356ff), and a hold
+miss of 3.9 ps at FF on two SRAM inputs that the ECO's Vt swaps could not
+reach (closing-4, stopped in sign-off; 0e58c0b). Console lines:
+`runs/signoff_closing5.txt`; figures written by the sign-off command:
+`runs/signoff.csv`.
 
 RTL freeze: the RTL is frozen at commit afb3ec9 (NUM_DIRECTIONS 7 from commit
 404e873). From here an RTL change needs a reason from a report, a review or a
@@ -42,69 +46,69 @@ floorplan section gives the derivation.
 
 ## Targets and results
 
-Figures come from closing-1 (commit e2a0540) unless the last column says
+Figures come from closing-5 (commit 0e58c0b) unless the last column says
 otherwise; `runs/table.rst` lists every run. SRAM paths, power and drop rest
 on the typical-only macro views, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | 1.1 GHz, slack >= 0 | +45.0 ps func (TT +213.8, FF +297.1), shift +4,622.6 ps, extracted | closing-1 |
-| hold at SS, TT and FF | slack >= 0 | +24.3 ps SS, +15.7 TT, +10.0 FF, both modes | closing-1 |
-| clocks | built trees, port registers near the mean arrival | clocks check passes (13 of 13); skew 57.3 ps, port skew 36.1 ps against 45.5 | closing-1 |
-| control clock | 550 MHz, clk / 2 | timed as a related clock; met | closing-1 |
-| size | about 50,000 placed cells, 20 SRAMs | 46,034 logic cells after synthesis, 67,826 at sign-off (no fill or tap); 20 SRAMs | closing-1 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | 1.1 GHz, slack >= 0 | +37.3 ps func (TT +224.7, FF +285.8), shift +4,639.6 ps, extracted | closing-5 |
+| hold at SS, TT and FF | slack >= 0 | +24.3 ps SS, +14.4 TT, +7.5 FF, both modes | closing-5 |
+| clocks | built trees, port registers near the mean arrival | clocks check passes (13 of 13); skew 58.0 ps, port skew 39.4 ps against 45.5 | closing-5 |
+| control clock | 550 MHz, clk / 2 | timed as a related clock; met | closing-5 |
+| size | about 50,000 placed cells, 20 SRAMs | 46,034 logic cells after synthesis, 64,904 at sign-off (no fill or tap); 20 SRAMs | closing-5 |
 | `NUM_DIRECTIONS` | 4 to 12, nearest 50,000 placed | 7 (N = 8 placed 54,829) | trial_size, fcd1c7b |
-| outline | 5:1 from 52% starting utilization | 702.00 x 140.40 um core, 51.8% | closing-1 |
-| layers | signal M1 to M7, grid M8 and M9 | signals on M2 to M7; grid on M1, M2, M5, M8, M9 | closing-1 |
-| SLVT share | at most 28% of cells | 12.35% of 67,826 cells, routed (RVT 0.02%) | closing-1 |
-| static IR drop | within 3% a rail | 1.49% on VDD (10.4 mV), 1.37% on VSS, estimate | closing-1 |
-| power | none set | 121.0 mW at TT on the workload, 92.3 mW of it from the SRAMs' views, estimate | closing-1 |
-| LVS | clean | no open, short or port fault | closing-1 |
-| routing | clean | 13 markers at four bank pins (fail; cause removed in 9be3878); no open or short; 642,506 um of signal wire | closing-1 |
-| DRC | no class beyond a stock block's | M4.W.5 only: 206 markers in the sample, 708 line-buffer pins on the die (open) | closing-1 |
-| slew | 0.32 ns | no pin over (worst 0.313 ns) | closing-1 |
-| global-route overflow | none | 81 tracks (open, `runs/overflow_closure.rst`) | closing-1 |
-| bus plan | routed slack per segment | every segment meets (`doc/bus_plan.rst`) | closing-1 |
-| throughput | 2 pixels a cycle | 2.000, RTL and routed netlist | closing-1 (bench, gatesim) |
-| pixel latency | at most 3 line times + 48 cycles | 3 line times + 34 cycles on every pixel, RTL and routed netlist | closing-1 (bench, gatesim) |
-| metadata latency | exactly 4 cycles | 4 on every beat, RTL and routed netlist | closing-1 (bench, gatesim) |
+| outline | 5:1 from 52% starting utilization | 702.00 x 140.40 um core, 51.8% | closing-5 |
+| layers | signal M1 to M7, grid M8 and M9 | signals on M2 to M7; grid on M1, M2, M5, M8, M9 | closing-5 |
+| SLVT share | at most 28% of cells | 7.64% of 64,904 cells, routed | closing-5 |
+| static IR drop | within 3% a rail | 1.83% on VDD (12.8 mV), 1.72% on VSS, estimate | closing-5 |
+| power | none set | 120.4 mW at TT on the workload, 92.3 mW of it from the SRAMs' views, estimate | closing-5 |
+| LVS | clean | no open, short or port fault | closing-5 |
+| routing | clean | no marker, open or short; 633,426 um of signal wire | closing-5 |
+| DRC | no class beyond a stock block's | M4.W.5 only: 206 markers in the sample, 708 line-buffer pins on the die (open) | closing-5 |
+| slew | 0.32 ns | no pin over (worst 0.250 ns) | closing-5 |
+| global-route overflow | none | 1 track after the router's rip-up, none after the stage's repairs, so detailed routing starts from none | closing-5 |
+| bus plan | routed slack per segment | every segment meets (`doc/bus_plan.rst`) | closing-5 |
+| throughput | 2 pixels a cycle | 2.000, RTL and routed netlist | closing-5 (bench, gatesim) |
+| pixel latency | at most 3 line times + 48 cycles | 3 line times + 34 cycles on every pixel, RTL and routed netlist | closing-5 (bench, gatesim) |
+| metadata latency | exactly 4 cycles | 4 on every beat, RTL and routed netlist | closing-5 (bench, gatesim) |
 | direction hysteresis | one cycle across both lanes | one register stage of multiplexers | RTL |
-| bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid | pass | all pass (lines 97.5%, branches 97.2%, mutants 100%) | closing-1 |
-| scan shift, routed netlist | every chain shifts | 8 chains of 1,350 to 1,351 flops pass | closing-1 |
-| hand-off views | checked against the layout | 21 of 21 checks pass | closing-1 |
+| bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid | pass | all pass (lines 97.5%, branches 97.2%, mutants 100%) | closing-5 |
+| scan shift, routed netlist | every chain shifts | 8 chains of 1,350 to 1,351 flops pass | closing-5 |
+| hand-off views | checked against the layout | 21 of 21 checks pass | closing-5 |
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model and its cases,
 the full RTL at size (frozen), the self-checking testbench, the constraints
 of both modes, synthesis with equivalence, the floorplan with upright
-response banks, the power grid, scan swap and stitching, fenced bus
-stations, placement, the clock trees, the SRAM pin pass with bar vias on the
-pins that have room, detailed routing, fill, the ECO stage on the sign-off's
-extraction, the final database and GDS from `make final` alone, the full
-sign-off in `make signoff`, the scan shift simulation on the routed netlist,
-the four-state netlist simulation, the Vt-share check, the bus plan's routed
-slack per segment, and the hand-off views (GDS, LEF abstract, Liberty at
-SS, TT and FF, netlist, SPEF, SDC) from `make handoff`, with the integration
-notes in `doc/integration.rst`.
+response banks, the power grid with rail stacks that leave M4 its tracks,
+scan swap and stitching, fenced bus stations, placement, the clock trees,
+the SRAM pin pass with bar vias on the pins that have room, global routing
+without overflow into detailed routing, detailed routing, fill, the ECO
+stage on the sign-off's extraction, the final database and GDS from `make
+final` alone, the full sign-off in `make signoff`, the scan shift simulation
+on the routed netlist, the four-state netlist simulation, the Vt-share
+check, the bus plan's routed slack per segment, and the hand-off views (GDS,
+LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) from `make
+handoff`, with the integration notes in `doc/integration.rst`.
 
 Open:
 
-- A closing run of commit 20f1f84 or later. Closing-2 (9be3878) fails
-  electrical on one scan-enable leaf; the fix is judged at global route, not
-  yet on a routed and signed-off layout.
 - M4.W.5 at the line-buffer SRAM pins (`signoff/pending`): the 140.4 um core
   turns the 166.6 um macros on their side, and on 708 pins no M4 shape beyond
   the pin itself meets both the deck and the technology LEF. This is a limit
   of the kit's SRAM abstract under that turn, tried three ways
   (`runs/sram_access.rst`, `runs/sram_pin_routes.rst`,
-  `runs/sram_pin_access.rst`).
-- Global-route overflow: 81 tracks in single gcells of the band's centre and
-  the register file's fence; no floorplan or placement trial reached zero
-  (`runs/overflow_closure.rst`).
-- Release 1.0 (`doc/release.rst` is a draft): it follows the closing run
-  with only the M4.W.5 row open. `signoff run --release` accepts no open
-  row, so that run cannot pass while the row stands.
+  `runs/sram_pin_access.rst`). It needs a macro view from the memory's owner
+  or a reviewed change of the memory arrangement.
+- Release 1.0 (`doc/release.rst` is a draft). `signoff run --release`
+  accepts no open row, so it cannot pass while the M4.W.5 row stands; its
+  run on closing-5's layout is recorded in `runs/closing_run.rst`.
+- Hold at FF ends at +7.5 ps on one SRAM write-data path, under the flow's
+  10 ps target (the sign-off needs 0). The global route's estimate of the
+  SRAM write nets is pessimistic by up to 26 ps for hold, so the route
+  stage's hold repair leaves these paths to the ECO's swaps.
 
 ## Layout
 
@@ -146,14 +150,14 @@ The layout beyond placement runs outside CI. `make final` builds the clock
 trees, both routing passes, the ECO stage (`flow/eco.tcl`: extraction and a
 hold fix by Vt swaps on the routed database), the final database, its
 extraction and the GDS in `build/flow/` (47 minutes from synthesis for
-closing-1, 40 of them in the SRAM pin pass on 8 threads). A
+closing-5, 40 of them in the SRAM pin pass on 8 threads). A
 stage runs again only when the content of a file that it reads changes:
 the flow reads its scripts through copies in `build/flow/src/` that are
 replaced only then. `make handoff` writes the hand-off views into
 `build/handoff/` and `make bus_slack` times the bus plan's segments.
 `make signoff` does all of this from a clean checkout, runs the sign-off
-command (117 minutes on 12 threads for closing-1), then our own checks on
+command (99 minutes on 12 threads for closing-5), then our own checks on
 the routed design (the scan shift simulation, the Vt share, the four-state
 simulation and the floorplan check), the hand-off views and the bus slack,
-and exits with the sign-off's status. It took 2 hours 51 minutes for
-closing-1.
+and exits with the sign-off's status. It took 2 hours 29 minutes for
+closing-5.
