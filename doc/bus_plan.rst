@@ -6,7 +6,7 @@ bus that crosses it is cut into segments of at most about 240 um, each a full
 core cycle (909 ps) from register to register. Buses run east-west on M6 and
 north-south on M7; M8 and M9 carry only the power grid. The flow does not
 hold a bus to its layers, because the router takes M2 to M7 for every signal
-net, so the layers column gives the plan and what closing-1 routed (see
+net, so the layers column gives the plan and what closing-5 routed (see
 Routed slack). Positions are given as fractions of the core width W from
 the west edge.
 
@@ -22,12 +22,13 @@ the west edge.
    * - metadata
      - 129
      - 0: west port, 1: W/3, 2: 2W/3, 3: east port
-     - planned M6, M7 at the ends. Routed on M6, M4 and M2, little M7
+     - planned M6, M7 at the ends. Routed on M4, M6 and M2, little M7
      - three of W/3 (about 235 um)
    * - pixel input
      - 27
      - 0: west port, 1: W/4, 2: centre
-     - planned M6. Routed on M6, M4 and M2
+     - planned M6. Routed on M4 and M2 to W/4, and on M4 and M6 from
+       there to the centre
      - two of W/4 (about 176 um)
    * - line-buffer address and write data
      - 24 data, 2 x 11 address, 6 write enables, 2 read enables
@@ -42,13 +43,13 @@ the west edge.
      - 5: macro outputs, 6: one station beside each macro pair (after the
        even and odd multiplexer), 7: window at the centre
      - planned M7 out of the macro rows, M6 to the centre. Routed on M2 and
-       M4 out of the rows with no M7, and on M2, M4 and M6 to the centre
+       M4 out of the rows with no M7, and on M4, M6 and M2 to the centre
      - macro to station under 170 um, station to window up to about 340 um
    * - pixel output
      - 67
      - 24: merge, under the middle of the bank row (about 0.65 W), 25: 3W/4,
        26: east port
-     - planned M6. Routed on M6, M4 and M2
+     - planned M6. Routed on M4, M2 and M6
      - merge to 3W/4 about 70 um, 3W/4 to the port about 176 um
 
 Routed slack
@@ -84,8 +85,8 @@ the hop from the rows at the window (stage 7) to the window's shift
 registers (stage 8).
 
 The figures are estimates, because the SRAM timing views are typical-only
-and serve both corners. They come from closing-1, the clean ``make signoff``
-of commit e2a0540, on the final stage's own extraction. The table is
+and serve both corners. They come from closing-5, ``make signoff`` from a clean
+clone of commit 0e58c0b, on the final stage's own extraction. The table is
 ``bus_slack.rst`` as the script wrote it.
 
 .. list-table::
@@ -101,256 +102,263 @@ of commit e2a0540, on the final stage's own extraction. The table is
    * - metadata
      - west pins to port register
      - 130
-     - 172.8
-     - 21.0
-     - 32
-     - M2 801, M3 1056, M4 828, M5 409, M6 145
+     - 154.3
+     - 27.1
+     - 36
+     - M2 903, M3 1226, M4 1125, M5 426, M6 180, M7 5
    * - metadata
      - west port to W/3
      - 130
-     - 437.4
-     - 65.9
-     - 237
-     - M2 12462, M3 372, M4 7326, M5 472, M6 9062, M7 102
+     - 427.0
+     - 70.6
+     - 238
+     - M2 9159, M3 233, M4 11877, M5 116, M6 7933, M7 70
    * - metadata
      - W/3 to 2W/3
      - 130
-     - 348.8
-     - 63.4
-     - 292
-     - M2 3613, M3 1187, M4 8273, M5 3220, M6 18915, M7 2295
+     - 335.5
+     - 66.2
+     - 293
+     - M2 2302, M3 1024, M4 10816, M5 3322, M6 17308, M7 1848
    * - metadata
      - 2W/3 to east port
      - 130
-     - 395.3
-     - 88.2
-     - 276
-     - M2 6739, M3 2838, M4 8534, M5 2264, M6 13890, M7 567
+     - 439.6
+     - 93.1
+     - 277
+     - M2 4867, M3 2759, M4 14621, M5 1976, M6 9673, M7 443
    * - metadata
      - port register to east pins
      - 129
-     - 237.9
-     - 17.7
-     - 34
-     - M2 647, M3 1070, M4 485, M5 223, M6 262
+     - 241.4
+     - 16.4
+     - 31
+     - M2 474, M3 1014, M4 806, M5 173, M6 102, M7 14
    * - pixel input
      - west pins to port register
      - 28
-     - 297.2
-     - 27.2
-     - 12
-     - M2 170, M3 86, M4 123, M5 2, M6 4
+     - 278.3
+     - 32.7
+     - 13
+     - M2 187, M3 99, M4 124, M5 1
    * - pixel input
      - west port to W/4
      - 29
-     - 519.2
-     - 71.9
-     - 198
-     - M2 1874, M3 516, M4 1458, M5 215, M6 1263, M7 1
+     - 468.9
+     - 61.3
+     - 197
+     - M2 1477, M3 556, M4 3069, M5 94, M6 54
    * - pixel input
      - W/4 to centre
      - 29
-     - 446.3
-     - 69.2
+     - 436.2
+     - 74.7
      - 185
-     - M2 928, M3 164, M4 1935, M5 173, M6 2037, M7 22
+     - M2 370, M3 104, M4 2738, M5 118, M6 1796, M7 8
    * - line-buffer address
      - centre to west station
      - 50
-     - 200.4
-     - 85.5
-     - 191
-     - M2 1779, M3 351, M4 3330, M5 325, M6 4958, M7 101
+     - 298.5
+     - 83.5
+     - 194
+     - M2 1157, M3 235, M4 3851, M5 172, M6 4599, M7 61
    * - line-buffer address
      - centre to east station
      - 50
-     - 230.7
-     - 81.1
-     - 189
-     - M2 1699, M3 338, M4 3264, M5 309, M6 5132, M7 107
+     - 319.1
+     - 67.7
+     - 191
+     - M2 1026, M3 227, M4 3738, M5 155, M6 5125, M7 60
    * - line-buffer address
      - west station to macros, slots 0-2
      - 222
-     - 161.7
-     - 16.5
-     - 227
-     - M2 3172, M3 927, M4 2099, M5 3034, M6 6397, M7 2401
+     - 282.8
+     - 29.9
+     - 226
+     - M2 2467, M3 894, M4 2963, M5 3204, M6 4446, M7 2001
    * - line-buffer address
      - east station to macros, slots 3-5
      - 222
-     - 363.9
-     - 19.0
-     - 237
-     - M2 4062, M3 770, M4 2558, M5 3494, M6 3306, M7 1333
+     - 259.4
+     - 6.7
+     - 227
+     - M2 3046, M3 854, M4 2260, M5 3171, M6 4548, M7 1908
    * - line-buffer address
      - west read select to slots 0-2
      - 75
-     - 445.7
+     - 471.3
      - 42.4
-     - 65
-     - M2 98, M3 119, M4 73, M5 104, M6 5, M7 39
+     - 67
+     - M2 81, M3 128, M4 73, M5 51, M6 2, M7 46
    * - line-buffer address
      - east read select to slots 3-5
      - 75
-     - 520.7
-     - 36.3
-     - 66
-     - M2 89, M3 125, M4 63, M5 51, M6 2, M7 93
+     - 349.3
+     - 44.4
+     - 69
+     - M2 76, M3 118, M4 62, M5 104, M7 36
    * - line-buffer read data
      - slot 0 macros to station
      - 24
-     - 421.6
-     - 211.6
-     - 44
-     - M2 343, M3 70, M4 126, M5 32, M6 27
+     - 459.2
+     - 204.9
+     - 46
+     - M2 402, M3 66, M4 162, M5 37
    * - line-buffer read data
      - slot 1 macros to station
      - 24
-     - 421.2
-     - 211.8
-     - 40
-     - M2 339, M3 60, M4 146, M5 43, M6 2
+     - 456.0
+     - 205.4
+     - 44
+     - M2 233, M3 66, M4 323, M5 43
    * - line-buffer read data
      - slot 2 macros to station
      - 24
-     - 414.4
-     - 211.1
-     - 45
-     - M2 375, M3 55, M4 132, M5 32, M6 31
+     - 456.1
+     - 207.8
+     - 43
+     - M2 368, M3 57, M4 179, M5 32
    * - line-buffer read data
      - slot 3 macros to station
      - 24
-     - 469.5
-     - 199.7
+     - 436.9
+     - 202.9
      - 47
-     - M2 400, M3 66, M4 136, M5 39
+     - M2 328, M3 68, M4 187, M5 28, M6 32
    * - line-buffer read data
      - slot 4 macros to station
      - 24
-     - 464.7
-     - 200.3
-     - 47
-     - M2 450, M3 66, M4 99, M5 34
+     - 433.5
+     - 204.8
+     - 44
+     - M2 249, M3 64, M4 266, M5 43
    * - line-buffer read data
      - slot 5 macros to station
      - 24
-     - 469.4
-     - 195.4
-     - 44
-     - M2 399, M3 65, M4 148, M5 29
+     - 439.9
+     - 202.5
+     - 47
+     - M2 381, M3 67, M4 149, M5 34
    * - line-buffer read data
      - slot 0 station to window
      - 24
-     - 540.0
-     - 52.9
+     - 536.3
+     - 56.6
      - 218
-     - M2 1884, M3 149, M4 868, M5 853, M6 1061, M7 297
+     - M2 1363, M3 186, M4 2040, M5 862, M6 412, M7 218
    * - line-buffer read data
      - slot 1 station to window
      - 24
-     - 465.5
-     - 54.7
-     - 213
-     - M2 1776, M3 94, M4 1131, M5 695, M6 919, M7 412
+     - 454.7
+     - 57.9
+     - 212
+     - M2 1274, M3 67, M4 1637, M5 660, M6 911, M7 424
    * - line-buffer read data
      - slot 2 station to window
      - 24
-     - 481.5
-     - 63.9
+     - 475.3
+     - 56.1
      - 166
-     - M2 1060, M3 177, M4 1336, M5 157, M6 1453, M7 30
+     - M2 871, M3 108, M4 1771, M5 52, M6 1194, M7 19
    * - line-buffer read data
      - slot 3 station to window
      - 24
-     - 573.8
-     - 56.4
-     - 221
-     - M2 1779, M3 163, M4 770, M5 570, M6 1318, M7 555
+     - 570.4
+     - 62.4
+     - 222
+     - M2 1184, M3 169, M4 2001, M5 569, M6 678, M7 529
    * - line-buffer read data
      - slot 4 station to window
      - 24
-     - 504.3
-     - 60.8
-     - 218
-     - M2 1559, M3 78, M4 1084, M5 820, M6 1209, M7 316
+     - 519.8
+     - 62.4
+     - 215
+     - M2 949, M3 113, M4 1609, M5 795, M6 1295, M7 254
    * - line-buffer read data
      - slot 5 station to window
      - 24
-     - 526.4
-     - 60.8
-     - 170
-     - M2 657, M3 97, M4 1292, M5 135, M6 1874, M7 20
+     - 535.1
+     - 65.6
+     - 168
+     - M2 426, M3 72, M4 1725, M5 94, M6 1678, M7 18
    * - line-buffer read data
      - rows at the window to the shift
      - 168
-     - 320.2
-     - 68.7
-     - 187
-     - M2 2237, M3 833, M4 3257, M5 745, M6 3283, M7 91
+     - 353.8
+     - 59.9
+     - 184
+     - M2 1731, M3 666, M4 4358, M5 441, M6 2554, M7 73
    * - pixel output
      - centre to 3W/4
      - 68
-     - 470.0
-     - 40.8
-     - 85
-     - M2 712, M3 373, M4 1511, M5 389, M6 2148, M7 26
+     - 528.2
+     - 38.1
+     - 83
+     - M2 504, M3 417, M4 2155, M5 288, M6 1666, M7 17
    * - pixel output
      - 3W/4 to east port
      - 68
-     - 458.6
-     - 51.9
-     - 196
-     - M2 4429, M3 1019, M4 3183, M5 409, M6 3782, M7 19
+     - 450.0
+     - 31.1
+     - 197
+     - M2 3329, M3 1067, M4 6144, M5 233, M6 1975, M7 17
    * - pixel output
      - port register to east pins
      - 67
-     - 350.9
-     - 18.1
-     - 18
-     - M2 455, M3 265, M4 219, M5 29, M6 8
+     - 353.2
+     - 15.3
+     - 19
+     - M2 314, M3 203, M4 293, M5 25, M6 17
 
-Closing-1 meets every segment:
+Closing-5 meets every segment:
 
-* The tightest setup slack is 161.7 ps and the tightest hold slack 16.5 ps,
-  both from the west address station to the macros of slots 0 to 2 (the
-  worst setup path ends at write data of slot 2's odd macro). The next
-  tightest hold is 17.7 ps, from the metadata port registers to the east
-  pins.
+* The tightest setup slack is 154.3 ps, from the metadata west pins to the
+  port registers (the worst path runs from ``meta_in_data[4]`` to its
+  stage 1 register). The tightest hold slack is 6.7 ps, from the east
+  address station to the macros of slots 3 to 5. The final stage's report
+  gives the same 6.7 ps as the worst hold of the block at the fast corner,
+  which is under the flow's 10 ps hold margin. The next tightest hold is
+  15.3 ps, from the pixel-output port registers to the east pins.
 * The pixel-input port registers sit at the west port, as planned: the 28
-  cells of the port station lie within 7.5 um of the core's west edge
-  (x = 2.2 um). The longest wire
-  from the pins to them is 12 um, where route-6 had 260 um.
-* The centre to the east address station is 188.6 um and the centre to the
-  west station 191.1 um, against about 176 um in the plan (412 um and
+  cells of the port station lie within 7.6 um of the core's west edge
+  (x = 2.2 um). The longest wire from the pins to them is 12.9 um, where
+  route-6 had 260 um.
+* The centre to the east address station is 190.8 um and the centre to the
+  west station 194.4 um, against about 176 um in the plan (412 um and
   281 um in route-6). The beat station and the east station are placed
   175.5 um apart, and the longest path adds the spread of the registers in
   the two fences and the rise from one fence to the other.
-* From the address stations to the farthest macro pin is 227.0 um (west)
-  and 236.8 um (east), against about 170 um in the plan. The west one is
-  the segment with the tightest setup and hold above.
+* From the address stations to the farthest macro pin is 226.3 um (west)
+  and 227.4 um (east), against about 170 um in the plan. The east one is
+  the segment with the tightest hold above.
 * The metadata segments either side of stage 3 are longer than the planned
-  235 um (292.5 um and 276.4 um), because stage 3 stands under the bank row
+  235 um (292.7 um and 277.0 um), because stage 3 stands under the bank row
   (fenced at y = 88.6 to 99.4 um) and stages 2 and 4 along the north edge
-  (y = 131.8 to 142.6 um). The west port to W/3 is 236.6 um.
-* The pixel-input segments are 198.3 um and 185.5 um, and the pixel output
-  runs 85.2 um from the merge to 3W/4 and 195.8 um on to the east port,
-  each 10 to 22 um over the plan. The read data runs 40.0 to 47.1 um
-  from the macros to their stations and 166.4 to 221.0 um on to the window,
+  (y = 131.8 to 142.6 um). The west port to W/3 is 238.3 um.
+* The pixel-input segments are 197.0 um and 184.9 um, and the pixel output
+  runs 83.3 um from the merge to 3W/4 and 196.5 um on to the east port,
+  each 9 to 21 um over the plan. The read data runs 43.1 to 47.2 um from
+  the macros to their stations and 166.4 to 221.8 um on to the window,
   well inside the plan's 170 um and 340 um.
 
-Every station passes the floorplan check of closing-1. All 16 bus
-stations have every register in their windows, at a mean of 1.6 to 7.4 um
-and at most 12.8 um (the pixel-output port station, 68 registers) from the
+Every station passes the floorplan check of closing-5. All 16 bus
+stations have every register in their windows, at a mean of 1.7 to 7.5 um
+and at most 12.9 um (the pixel-output port station, 68 registers) from the
 station's place in the plan, and none of the four metadata stages has a
 cell outside its fence.
 
 The router was not held to the plan's layers. The east-west runs share M6
-with M4 and M2, and M6 carries 18 to 50% of the wire of each segment
-between stations. The north-south hops run mostly on M3 and M5, and M7
-carries at most 13% of any segment over 1 mm of wire. The read data leaves
-the macro rows on M2 and M4 without any M7. Because whole nets are counted,
-the M2 figures include the cells' own pin connections. Every segment meets
-on these layers with at least 161.7 ps of setup slack.
+with M4 and M2, and M4 carries the most. Over the 18 segments from one
+station to the next (all but the pin, read-select and macro-output hops),
+M4 holds 36% of the wire and M6 31%, and M4 is the largest layer in 13 of
+them. M6 carries 1 to 50% of each of these segments. The pixel input from
+the west port to W/4 has almost none (54 um of 5,250 um), and the read
+data from the slot 0 and slot 3 stations to the window has 8% and 13%.
+The north-south hops run mostly on M3 and M5, and M7 carries at most 12.5%
+of any segment over 1 mm of wire. The read data leaves the macro rows on
+M2 and M4 without any M7. Because whole nets are counted, the M2 figures
+include the cells' own pin connections. Every segment meets on these
+layers with at least 154.3 ps of setup slack.
 
 Station fences
 --------------
