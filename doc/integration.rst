@@ -7,19 +7,20 @@ give what the chip around it must provide and what it may rely on. Port
 behaviour and registers are in "Jialing-HDR interface"; the function is in
 "Jialing-HDR specification".
 
-Every figure names the run that made it. Figures come from closing-2, which
-is ``make signoff`` from a clean checkout of commit 9be3878 (RTL frozen at
+Every figure names the run that made it. Figures come from closing-5, which
+is ``make signoff`` from a clean checkout of commit 0e58c0b (RTL frozen at
 afb3ec9) with an empty build folder: the whole layout, the full sign-off in
 both modes at SS, TT and FF, our own checks and the hand-off views.
-Closing-1 (commit e2a0540) figures stay only where a comparison helps,
-marked as closing-1's. Figures that rest on the SRAMs' typical-only timing
+Closing-2 (commit 9be3878) figures stay only where a comparison helps,
+marked as closing-2's. Figures that rest on the SRAMs' typical-only timing
 and power views are estimates.
 
-Closing-2 is not signed off. Its electrical check failed, because 11 pins
-on one net of the ``scan_en`` tree exceed the slew limit at SS, and drc is
-open on rule M4.W.5 at the line-buffer SRAM pins. The routing fault of
-closing-1 at four response-bank pins is gone, and closing-2's routing check
-passed. All three are described under Sign-off state and open items.
+Closing-5 is not signed off. Its sign-off verdict is SIGNOFF OPEN: drc is
+open on rule M4.W.5 at the line-buffer SRAM pins, the one row of
+``signoff/pending``, and every other check passed or had nothing to judge.
+The slew failure of closing-2 on the ``scan_en`` tree is gone. The worst
+hold path passes, with less margin than the flow aims at. All three are
+described under Sign-off state and open items.
 
 Hand-off views
 --------------
@@ -56,9 +57,9 @@ Both mode files source the sign-off's clock-arrival helper, which places
 every port budget at the mean clock arrival of the port registers. The
 ``_resolved`` files need no helper: the timer has replaced each budget's
 reference by a register clock pin at that mean, found at the slow corner on
-the sign-off's parasitics. On closing-2 the functional file names
-``u_direction.g_lane[1].u_lane.interpolated[76]$_DFF_P_/CLK`` for ``clk``
-and ``u_control.u_registers.g_noise[11].u_short_low.value[7]$_SDFF_PP1_/CLK``
+the sign-off's parasitics. On closing-5 the functional file names
+``u_shadow.cfg_noise_short[142]$_SDFF_PP1_/CLK`` for ``clk`` and
+``u_control.u_registers.g_noise[15].u_long_high.value[1]$_SDFF_PP1_/CLK``
 for ``ctrl_clk``, and the shift file names the same two pins.
 
 Parasitics
@@ -69,7 +70,7 @@ in the hand-off run, for two reasons:
 
 * ASAP7 has one set of extraction rules, so an extraction per corner with the
   flow's rules gives the same parasitics three times. The sign-off's SS, TT
-  and FF files of closing-2 are byte for byte the same (95.61 pF of
+  and FF files of closing-5 are byte for byte the same (95.72 pF of
   wire capacitance at each corner).
 * The sign-off's extraction is the one on which the block's timing was
   judged, and it includes the via resistances that the sign-off sets. The
@@ -90,20 +91,20 @@ propagated, so every arc includes the block's own clock tree. The models are
 written from a copy of the functional constraints without
 ``set_driving_cell``, so that no port driver is counted into the arcs.
 
-Some arcs across the three models of closing-2, at the first point of each
-table (zero slew, and on the output the pin's own 0.17 fF):
+Some arcs across the three models of closing-5, at the first point of each
+table (zero slew, and on the output the pin's own 0.74 fF):
 
 ==========================================  ======  ======  ======
 arc                                         SS      TT      FF
 ==========================================  ======  ======  ======
-``clk`` to ``pix_out_valid``, rise (late)   439.6   320.7   252.5
-``clk`` to ``pix_out_valid``, rise (early)  422.0   308.6   243.8
-``pix_in_data[0]`` setup to ``clk``, rise   -107.3  -89.7   -79.0
-``pix_in_data[0]`` hold to ``clk``, rise    176.3   140.5   120.0
+``clk`` to ``pix_out_valid``, rise (late)   473.4   345.9   272.5
+``clk`` to ``pix_out_valid``, rise (early)  456.5   334.1   263.7
+``pix_in_data[0]`` setup to ``clk``, rise   -124.9  -99.4   -84.6
+``pix_in_data[0]`` hold to ``clk``, rise    199.1   153.3   127.3
 ==========================================  ======  ======  ======
 
-Closing-1's models gave 476.7, 353.4 and 281.1 ps for the late
-clock-to-output arc, on a ``clk`` tree 44.8 ps longer at SS (see Clocks and
+Closing-2's models gave 439.6, 320.7 and 252.5 ps for the late
+clock-to-output arc, on a ``clk`` tree 32.9 ps shorter at SS (see Clocks and
 resets).
 
 Times are in ps. Early times stand in the timing groups that carry an
@@ -150,8 +151,8 @@ unblocked and M9 blocked over the supply pins, a supply pin off its place,
 a model without clocks and arcs, corners out of order and files that differ
 from the sign-off's. ``make test_check_handoff`` runs that case alone.
 
-On closing-2 the check passed 21 of 21, after the made-up case had failed
-as expected, as it did on closing-1.
+On closing-5 the check passed 21 of 21, after the made-up case had failed
+as expected, as it did on closing-2.
 
 Placement and pins
 ------------------
@@ -185,7 +186,7 @@ edge (y on the west and east edges, x on the north edge).
 
 .. pin table begins
 
-.. Generated by scripts/pin_table.py from flow/pin_order.tcl and the final DEF of closing-2
+.. Generated by scripts/pin_table.py from flow/pin_order.tcl and the final DEF of closing-5
    (6_final.def). Run 'make pin_table' to write it again.
 
 =====  =======  ========================  =====  ==========  =========  ===========================
@@ -251,7 +252,7 @@ Layers and power pins
 ~~~~~~~~~~~~~~~~~~~~~
 
 Signals use M2 to M7 inside the block. The grid has rails on M1 and M2 and
-straps on M5, M8 and M9, and VDD and VSS are pins on M9. Closing-2's
+straps on M5, M8 and M9, and VDD and VSS are pins on M9. Closing-5's
 abstract has 130 straps of each net, 1.6 um wide and 140.418 um long (y from
 2.151 to 142.569 um), at a pitch of 5.4 um for each net. The chip connects
 on M9. The sign-off's drop analysis fed these straps from bumps landing on
@@ -278,18 +279,19 @@ the mean insertion delay of the port registers:
 =============================  ========  ========  ========  ==========================
 figure                         SS        TT        FF        run
 =============================  ========  ========  ========  ==========================
-``clk`` insertion delay        317.5 ps  236.4 ps  190.8 ps  closing-2, sign-off clocks
-``ctrl_clk`` insertion delay   329.0 ps  237.1 ps  184.1 ps  closing-2, sign-off clocks
-``clk`` port skew              34.2 ps   22.3 ps   15.1 ps   closing-2, sign-off clocks
-``ctrl_clk`` port skew         6.0 ps    4.4 ps    4.1 ps    closing-2, sign-off clocks
+``clk`` insertion delay        350.5 ps  259.9 ps  208.6 ps  closing-5, sign-off clocks
+``ctrl_clk`` insertion delay   367.5 ps  267.2 ps  209.1 ps  closing-5, sign-off clocks
+``clk`` port skew              39.4 ps   26.6 ps   18.9 ps   closing-5, sign-off clocks
+``ctrl_clk`` port skew         11.3 ps   7.9 ps    6.8 ps    closing-5, sign-off clocks
 =============================  ========  ========  ========  ==========================
 
 Port skew is the largest distance of a port register's clock arrival from
 that mean. The sign-off bounds it at 45.5 ps for ``clk`` and 90.9 ps for
-``ctrl_clk``, and no port register of closing-2 exceeds that. The whole
-tree's skew at SS was 56.2 ps on closing-2. The trees were built anew for
-closing-2's placement, so the insertion delays differ from closing-1's
-(362.3 ps and 397.6 ps at SS), and the chip must balance to closing-2's.
+``ctrl_clk``, and no port register of closing-5 exceeds that, though
+``clk`` at SS keeps only 6.0 ps of that bound. The whole tree's skew at SS
+was 58.0 ps on closing-5. The trees were built anew for closing-5's
+placement, so the insertion delays differ from closing-2's (317.5 ps and
+329.0 ps at SS), and the chip must balance to closing-5's.
 
 Each reset port is asynchronous, active low, and synchronised in its own
 domain by two flops that it clears. Both must be held low for at least eight
@@ -320,8 +322,8 @@ A beat or AXI request at the edge before the first accepting edge is not
 taken. When both resets rise together the control domain leaves reset one
 edge before the core, so ``CORE_RESET`` reads 1 after power-up, and software
 clears it during start-up. The one-period bound of each reset to its
-synchroniser left 869.9 ps of recovery slack at SS on ``rst_n`` and
-764.7 ps on ``ctrl_rst_n`` on closing-2. The sign-off reports the smaller,
+synchroniser left 868.1 ps of recovery slack at SS on ``rst_n`` and
+857.1 ps on ``ctrl_rst_n`` on closing-5. The sign-off reports the smaller,
 and our own timing (see Port timing) gives both.
 
 Port timing
@@ -330,56 +332,56 @@ Port timing
 Every budget counts from the mean clock arrival of the port registers of its
 clock (the insertion delay above), in the functional mode. Inputs are driven
 by ``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF in the constraints; the
-timing models leave the driver out. The slack below is closing-2's, setup at
+timing models leave the driver out. The slack below is closing-5's, setup at
 SS and hold at FF, the corner where each is worst. The sign-off reports only
 the worst path of each kind, so we timed each interface in an OpenROAD
-session of our own on closing-2's layout: the final DEF (the file that the
+session of our own on closing-5's layout: the final DEF (the file that the
 sign-off read), the sign-off's SPEF of the corner, the functional
-constraints and that corner's libraries alone. The session ran before the
-hand-off views were written, and OpenROAD cannot read the router's final
-database, so it read the DEF. Its filler and tap cells carry no timing arcs.
-Where the sign-off reports the same path, the session gives its figure to
-0.01 ps (+37.20 ps worst setup, +263.05 ps to ``meta_out_data[55]`` at SS,
-+46.49 ps of hold to ``meta_out_data[116]`` at FF).
+constraints and that corner's libraries alone. OpenROAD cannot read the
+router's final database, so the session read the DEF. Its filler and tap
+cells carry no timing arcs. Where the sign-off reports the same path, the
+session gives its figure to 0.01 ps (+37.34 ps worst setup, +284.11 ps to
+``meta_out_data[98]`` at SS, +40.45 ps of hold to ``pix_out_line_start``
+at FF).
 
 =========================  ========  ==========  ==========  ==========  ==========
 interface                  clock     budget      setup       hold        run
 =========================  ========  ==========  ==========  ==========  ==========
-``pix_in_*`` (west)        clk       320 ps in   +304.7 ps   +28.4 ps    closing-2
-``meta_in_*`` (west)       clk       450 ps in   +178.5 ps   +24.8 ps    closing-2
-``pix_out_*`` (east)       clk       320 ps out  +395.7 ps   +51.4 ps    closing-2
-``meta_out_*`` (east)      clk       450 ps out  +263.1 ps   +46.5 ps    closing-2
-AXI inputs (north)         ctrl_clk  900 ps in   +256.3 ps   +12.1 ps    closing-2
-AXI outputs and ``irq``    ctrl_clk  900 ps out  +565.5 ps   +47.9 ps    closing-2
+``pix_in_*`` (west)        clk       320 ps in   +278.5 ps   +32.1 ps    closing-5
+``meta_in_*`` (west)       clk       450 ps in   +155.4 ps   +26.2 ps    closing-5
+``pix_out_*`` (east)       clk       320 ps out  +395.1 ps   +40.4 ps    closing-5
+``meta_out_*`` (east)      clk       450 ps out  +284.1 ps   +40.8 ps    closing-5
+AXI inputs (north)         ctrl_clk  900 ps in   +319.5 ps   +11.3 ps    closing-5
+AXI outputs and ``irq``    ctrl_clk  900 ps out  +672.7 ps   +54.0 ps    closing-5
 (north)
-``scan_in``, ``scan_out``  clk       4,000 ps    +5,773 ps   +14.9 ps    closing-2,
+``scan_in``, ``scan_out``  clk       4,000 ps    +5,753 ps   +10.5 ps    closing-5,
 (north)                              (shift)                             see below
 =========================  ========  ==========  ==========  ==========  ==========
 
 The port registers' skew from the mean (the port skew above) is inside these
 slacks. Every minimum input and output delay is 0 ps, so the chip's data may
 change from the mean clock arrival on. The tightest functional input hold,
-+12.1 ps on ``axi_wdata[31]`` at FF, leaves the chip's AXI fabric little
-room below that. On closing-1 it was +14.0 ps on ``axi_araddr[11]``.
++11.3 ps on ``axi_wdata[23]`` at FF, leaves the chip's AXI fabric little
+room below that. On closing-2 it was +12.1 ps on ``axi_wdata[31]``.
 
 The scan row mixes two sources. Its setup is the sign-off's output setup in
-the shift mode at SS (``scan_out[5]``), and its hold is our session's, from
-``scan_in[1]`` to its first flop at FF under the functional constraints,
+the shift mode at SS (``scan_out[6]``), and its hold is our session's, from
+``scan_in[2]`` to its first flop at FF under the functional constraints,
 which keep that check. The sign-off's output hold in the shift mode was
-+45.5 ps at FF (``scan_out[7]``). The setup from ``scan_in`` in the
-shift mode was not measured on closing-2. With ``scan_en`` held high, the
++47.8 ps at FF (``scan_out[7]``). The setup from ``scan_in`` in the
+shift mode was not measured on closing-5. With ``scan_en`` held high, the
 only arc of the kit's clock gate (``ICGx1_ASAP7_75t_L``) that stays enabled
 carries the falling clock alone, so in our shift session at SS the rising
-clock did not pass the gates and no scan port was timed. On closing-1 the
-same session timed the path to ``scan_out[3]`` alone. A chip that times the
-shift mode with the same timer and views must expect the same.
+clock did not pass the gates and no scan port was timed, as on closing-2.
+A chip that times the shift mode with the same timer and views must expect
+the same.
 
 The input hold figures count the constraints' driver. Without it, as the
-timing models are written, our FF session on closing-2 reports -0.07 ps of
-hold from ``scan_in[1]`` to its first flop and +4.2 ps from
-``axi_wdata[31]``, so the chip's scan driver must add at least 1 ps of delay
-there. On closing-1 the hand-off's FF session reported -0.9 ps from
-``scan_in[3]``.
+timing models are written, our FF session on closing-5 reports -1.34 ps of
+hold from ``scan_in[1]`` to its first flop, +0.1 ps from ``scan_in[5]`` and
++4.8 ps from ``axi_araddr[8]``, so the chip's scan driver must add at least
+1.4 ps of delay at ``scan_in[1]`` and should add some at every scan input.
+On closing-2 the same session reported -0.07 ps from ``scan_in[1]``.
 
 Fixed latencies
 ---------------
@@ -388,15 +390,15 @@ Both pipes have fixed latencies, which the chip may rely on cycle for
 cycle:
 
 * A pixel leaves exactly 3 line periods plus D cycles after it entered, with
-  D = RX/2 + 27, which is 34 cycles at NUM_DIRECTIONS = 7. Closing-2's
+  D = RX/2 + 27, which is 34 cycles at NUM_DIRECTIONS = 7. Closing-5's
   sign-off ran the bench on the RTL and every bench test on the routed
   netlist, all passing, and recorded 3 line periods plus 34 cycles on every
   pixel (34 at least and at most).
 * A metadata beat sampled at edge t appears on ``meta_out_*`` for sampling
-  at edge t + 4, exactly. Closing-2's sign-off recorded 4 cycles on every
+  at edge t + 4, exactly. Closing-5's sign-off recorded 4 cycles on every
   beat.
 
-The throughput is two pixels a cycle within a line (2.000 in closing-2's
+The throughput is two pixels a cycle within a line (2.000 in closing-5's
 sign-off figures).
 
 Sensor timing
@@ -412,7 +414,7 @@ Sensor timing
 Power and IR drop
 -----------------
 
-The figures are the sign-off's on closing-2, at TT, on the sustained workload
+The figures are the sign-off's on closing-5, at TT, on the sustained workload
 (one 8,192 x 8 frame at full rate, two pixels a cycle, ``clk`` at 909 ps and
 ``ctrl_clk`` at 1,818 ps). The SRAMs' power comes from their views and the
 analysis figures of 2.0 mW for each line-buffer macro and 0.8 mW for each
@@ -421,25 +423,29 @@ response bank, so both power and drop are estimates.
 =================================  ==============================  ===========================
 figure                             value                           run
 =================================  ==============================  ===========================
-power at full rate                 120.5 mW (estimate)             closing-2, sign-off power
-of which SRAMs                     92.3 mW (estimate)              closing-2, sign-off power
-of which leakage                   2.7 mW                          closing-2, sign-off power
-static drop, VDD                   1.483% (10.4 mV) (estimate)     closing-2, sign-off ir
-static drop, VSS                   1.419% (9.93 mV) (estimate)     closing-2, sign-off ir
-share of a 3% budget per rail      49% VDD, 47% VSS                closing-2
-power; drop VDD, VSS               121.0 mW; 1.488%, 1.369%        closing-1, for comparison
+power at full rate                 120.4 mW (estimate)             closing-5, sign-off power
+of which SRAMs                     92.3 mW (estimate)              closing-5, sign-off power
+of which leakage                   2.7 mW                          closing-5, sign-off power
+static drop, VDD                   1.827% (12.8 mV) (estimate)     closing-5, sign-off ir
+static drop, VSS                   1.719% (12.0 mV) (estimate)     closing-5, sign-off ir
+share of a 3% budget per rail      61% VDD, 57% VSS                closing-5
+power; drop VDD, VSS               120.5 mW; 1.483%, 1.419%        closing-2, for comparison
 =================================  ==============================  ===========================
 
-The worst drop of VDD lies at lane 0's bank 2, and that of VSS at an SRAM
-clock buffer (``sram_clock_buffer_13``, at 417.8 um, 142.0 um) on the north
-edge. On closing-1 both lay at response banks.
+The worst drop of VDD lies at lane 0's bank 2, as on closing-2, and that of
+VSS at lane 1's bank 0 (at 466.7 um, 121.2 um), where closing-2's lay at an
+SRAM clock buffer on the north edge. Both rails drop more than on closing-2
+(by 0.34 and 0.30 points). The grid changed between the two runs: since
+59356ff each rail stack builds its own V4 via on an M4 track, with a single
+V3 cut, and the response banks' stacks from M5 to M8 have two rows of cuts
+in place of four.
 
 The drop was analysed with ideal supplies at 84 points of each rail: each
 rail's bumps lie on a 50 um array in three rows, the VSS array 25 um east of
 the VDD one, and a 10 um bump feeds the two M9 straps of its net nearest to
 it (the sign-off configuration's power sources). The chip's own drop, from
 the bumps through the package to these points, comes on top and must fit in
-the rest of the budget, which on closing-2 leaves 1.52% on VDD and 1.58% on
+the rest of the budget, which on closing-5 leaves 1.17% on VDD and 1.28% on
 VSS of a 3% per-rail budget. Activity came from a simulation without cell
 delays, so glitch power is left out.
 
@@ -450,7 +456,7 @@ The block has eight scan chains, stitched by location after the first
 placement. Each is shifted with ``scan_en`` high in the shift mode, where
 both clocks run at 100 MHz from aligned edges. A lockup latch
 (``scan_lockup_*``) stands where a chain passes from one clock's flops to
-the other's. The shift simulation of closing-2's routed netlist passed on
+the other's. The shift simulation of closing-5's routed netlist passed on
 every chain (2,718 bits shifted through each).
 
 =====  ==============  ===============  ===============  =======  ================  ============
@@ -467,14 +473,15 @@ chain  input           output           flops            lockups  clocks        
 =====  ==============  ===============  ===============  =======  ================  ============
 
 Flop counts, lockups and the polarity of ``scan_out`` against ``scan_in``
-are closing-2's, read from its routed netlist by the shift check, and equal
-closing-1's. The clocks come from the scan stitching. The floorplan check
-on closing-2's placed DEF passed 63 of 63, and found every one of the
+are closing-5's, read from its routed netlist by the shift check, and equal
+closing-2's. The clocks come from the scan stitching. The floorplan check
+on closing-5's placed DEF passed 63 of 63, and found every one of the
 10,805 scan flops on a chain, the chains balanced within one flop, and
 ``scan_en`` reaching every scan flop through a buffer tree (241 nets,
-largest fanout 96, against 233 nets and 67 on closing-1). That check does
-not judge slew, and the routed tree breaks the sign-off's slew limit on one net
-at SS (see Sign-off state and open items).
+largest fanout 96, as on closing-2). That check does not judge slew. The
+routing stage repairs the tree's slew after placement, and the sign-off
+found no pin of closing-5's routed tree over its slew limit (see Sign-off
+state and open items).
 
 The four flops of the two reset synchronisers are on no chain.
 ``scan_en`` also drives the test enable of every clock gate, so the gates
@@ -501,46 +508,54 @@ resume.
 Sign-off state and open items
 -----------------------------
 
-Closing-2 is not signed off. Its sign-off ended with:
+Closing-5 is not signed off. Its sign-off ended with:
 
 ::
 
-    SIGNOFF FAIL jialing_hdr (not signed off): 26 passed; failed: electrical; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN jialing_hdr (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The other checks passed, routing, slack, clocks, lvs, power and ir among
-them, and six had nothing to judge (antenna among them, because the kit has
-no antenna rules). The hand-off check on closing-2's views passed 21
-of 21.
+The other checks passed, electrical, routing, slack, clocks, lvs, power and
+ir among them, and six had nothing to judge (antenna among them, because the
+kit has no antenna rules). drc is open on the one row of
+``signoff/pending``, so the verdict is OPEN and not FAIL. The hand-off check
+on closing-5's views passed 21 of 21.
 
-* **Scan enable slew, electrical check failed.** At SS, in both modes, 11
-  pins exceed the 320 ps slew limit, all on one net of the ``scan_en``
-  buffer tree: an ``INVx1_ASAP7_75t_SL`` (``rebuffer845``) drives the scan
-  enables of ten scan flops and clock gates in ``u_direction`` at up to
-  386.4 ps (``u_direction.g_stage_gate[10].u_gate.u_icg/SE``), and its own
-  output is the eleventh pin. The slack checks pass in both modes, so only
-  the slew limit fails. At TT and FF no pin exceeds the limit (worst
-  277.3 ps and 222.7 ps). On closing-1 this check passed, with the worst slew at 312.8 ps. The
-  functional constraints hold ``scan_en`` at 0, and the flow's timer then
-  saw no slew on that tree. Commit 20f1f84 repairs and counts slew with the
-  case analysis lifted; it has been judged at global route only
-  (``runs/closing_run.rst``), not on a routed and signed-off layout.
+* **Scan enable slew, fixed.** Closing-2's electrical check failed at SS in
+  both modes on 11 pins of one net of the ``scan_en`` buffer tree, up to
+  386.4 ps against the 320 ps limit. The functional constraints hold
+  ``scan_en`` at 0, and the flow's timer then saw no slew on that tree.
+  Commit 20f1f84 lifts the case analysis while the routing stage repairs
+  slew and while the ECO stage counts it. On closing-5 the electrical check
+  passed 13 of 13: no pin exceeds the limit in either mode at any corner,
+  and the worst slew is 250.3 ps at SS, 226.1 ps at TT and 214.2 ps at FF,
+  all at ``hold17105/A``, a buffer on a line-buffer address net.
+* **Hold at FF, passed below the flow's target.** The worst hold slack is
+  +7.5 ps at FF in both modes, from
+  ``u_front.u_line_buffer.u_east_station.write_data[16]$_DFF_P_`` to
+  ``wd_in[16]`` of the line buffer ``g_slot[5].u_even``. The flow's hold fix
+  aims at 10 ps and stopped at +7.5 ps with one path under that target and
+  no cell left that it could swap. The check asks for 0 ps, so it passes,
+  but the capture side rests on the SRAM's typical-only view (50 ps of
+  library hold time), so the figure is an estimate and the margin is thin.
+  The flow's final report of the stopped closing-4 read -3.9 ps on the same
+  path, before commit 0e58c0b let the hold fix also slow the launching
+  flop's clock cells.
 * **Response-bank pins, fixed.** Closing-1's routing check failed with 13
   markers of the router's checker on M4 at four pins of lane 1's banks 0
   and 2, where the router had dropped a ``VIA45`` on the pin from an M5
   track just inside the bank's edge. Commit 9be3878 gives the upright banks
   a routing view that keeps the kit's M4 obstruction, so no via can be
-  placed inside the bank's edge. On closing-2 the routing check, run alone
-  on the layout, passed 5 of 5 with 642,813 um of signal wire, and the
-  full sign-off's routing check passed the same 5 of 5 (no marker of the
-  router's checker, no short, none of the 70,190 signal nets open). The
-  drc sample holds no marker at a bank.
+  placed inside the bank's edge. On closing-5 the full sign-off's routing check passed 5 of 5 (no
+  marker of the router's checker, no short, none of the 69,623 signal nets
+  open, 633,426 um of signal wire), as on closing-2. The drc sample holds no
+  marker at a bank.
 * **Line-buffer SRAM pins, DRC rule M4.W.5, open.** On the line-buffer pins
   that the macros' own supply straps crowd (59 of the 77 routed pins of each
   of the 12 turned macros, 708 on the die), the pin via's M4 patch is
   0.024 um wide, and the deck asks for at least 0.044 um of M4 across a
   horizontal run. A longer patch would break the 0.072 um spacing to the
-  straps, so the layout cannot mend it alone. Closing-2's sample holds 182
-  such markers (closing-1's held 206), every one at a line-buffer macro and
+  straps, so the layout cannot mend it alone. Closing-5's sample holds 206
+  such markers (closing-2's held 182), every one at a line-buffer macro and
   none at a response bank. The other 18 routed pins of each line buffer lie
   clear of the straps and have a wider entry. Mending the rest needs either
   a macro view from the memory's owner that allows the wider access, or a
@@ -548,7 +563,7 @@ of 21.
   the block, at the SRAM pin edges, and do not touch the block's boundary
   or pins.
 * The sign-off's DRC ran on a sample of 213 of the die's 1,065 windows, so
-  the 182 markers are a sample count. It did not judge a further 115,085
-  markers in 15 rules that the kit's stock blocks break too.
+  the 206 markers are a sample count. It did not judge a further 85,510
+  markers in 14 rules that the kit's stock blocks break too.
 * The SRAMs' timing and power views are typical only, so every SRAM path and
   the power and drop figures are estimates.

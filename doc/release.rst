@@ -15,27 +15,29 @@ past it were tried (run records "SRAM pin access and the second route",
 "SRAM pin routes: route-3 and route-4" and "SRAM pin access at the turned
 pins: M4.W.5").
 
-Closing-2, the closing run of commit 9be3878, did not reach that verdict
-either (see Sign-off). Its routing now passes, but its electrical check
-failed on the slew of one ``scan_en`` net at SS, so its verdict is SIGNOFF
-FAIL. Figures below are closing-2's, with closing-1's beside them for
-comparison. Paths through the SRAMs, the power and the drop rest on the
-SRAMs' typical-only views and are estimates.
+Closing-5, the closing run of commit 0e58c0b, reached that verdict: SIGNOFF
+OPEN, with drc open on the M4.W.5 row alone and every other check passed or
+with nothing to judge (see Sign-off). It is the run that a release would
+come from. The release run (``signoff run --release``) has not been run on
+closing-5. It takes about two hours and would fail while the M4.W.5 row
+stands. Figures below are closing-5's, with
+closing-2's beside them for comparison. Paths through the SRAMs, the power
+and the drop rest on the SRAMs' typical-only views and are estimates.
 
 Release data
 ------------
 
 =====================  ================================  ================================
-field                  closing-2                         closing-1, for comparison
+field                  closing-5                         closing-2, for comparison
 =====================  ================================  ================================
 release                1.0, not made                     1.0, not made
 RTL commit             afb3ec9 (frozen)                  afb3ec9 (frozen)
-flow commit            9be3878                           e2a0540
+flow commit            0e58c0b                           9be3878
 run                    ``make signoff`` from a clean     ``make signoff`` from a clean
                        clone, empty build folder         clone, empty build folder
 sign-off command       signoff 1.6d, full run (below)    signoff 1.6d, full run (below)
-sign-off verdict       FAIL (electrical failed, drc      FAIL (routing failed, drc open)
-                       open)
+sign-off verdict       OPEN (drc open on M4.W.5, the     FAIL (electrical failed, drc
+                       pending row)                      open)
 hand-off check         21 of 21                          21 of 21
 =====================  ================================  ================================
 
@@ -74,67 +76,64 @@ From a clean checkout of the release commit:
 
 A run kept in another folder is handed over with
 ``make handoff FLOW_WORK=RUN HANDOFF_SIGNOFF=SIGNOFF HANDOFF_DIR=OUT``.
-Closing-2 was built by the first step alone, from commit 9be3878.
+Closing-5 was built by the first step alone, from commit 0e58c0b.
 
 Sign-off
 --------
 
-Closing-2's verdict line:
+Closing-5's verdict line:
 
 ::
 
-    SIGNOFF FAIL jialing_hdr (not signed off): 26 passed; failed: electrical; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN jialing_hdr (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-It failed because the electrical check found 11 pins over the 320 ps slew
-limit at SS, in both modes, all on one net of the ``scan_en`` buffer tree:
-an ``INVx1_ASAP7_75t_SL`` drives the scan enables of ten scan flops and
-clock gates in ``u_direction`` at up to 386.4 ps. The tree was buffered anew
-for closing-2's placement, and the flow's timer saw no slew on it because
-the functional constraints hold ``scan_en`` at 0. Commit 20f1f84 repairs it
-with the case analysis lifted, judged at global route only. The routing
-check passed 5 of 5, so the bank-pin
-fault of closing-1 is gone. drc is open on M4.W.5 alone, which is the
-pending row. Every other check passed or had nothing to judge.
+drc is open on M4.W.5 alone, which is the pending row. Every other check
+passed or had nothing to judge. The electrical check that failed on
+closing-2 passed 13 of 13: commit 20f1f84 repairs the slew of the
+``scan_en`` tree with the case analysis lifted, and no pin of closing-5
+exceeds the 320 ps limit (worst 250.3 ps at SS). The routing check passed
+5 of 5 again. The worst hold slack, +7.5 ps at FF on a line-buffer SRAM
+input, passes but lies below the flow's 10 ps target and rests on the
+SRAM's typical-only view ("Integration notes", section Sign-off state and
+open items).
 
 ===========================  ==================================  ==================================
-figure                       closing-2                           closing-1, for comparison
+figure                       closing-5                           closing-2, for comparison
 ===========================  ==================================  ==================================
-verdict                      FAIL: electrical failed on the      FAIL: routing failed at four
-                             slew of one scan_en net, drc open   response-bank pins, drc open on
-                             on M4.W.5                           M4.W.5
-setup slack, func, SS        +37.2 ps                            +45.0 ps (estimate, an SRAM path)
-hold slack, worst corner     +10.0 ps (FF)                       +10.0 ps (FF)
-slew, SS                     11 pins over 320 ps, worst 386.4    passed, worst 312.8 ps
-                             ps
-routing check                5 of 5, no marker                   13 markers at four bank pins
-DRC, M4.W.5 markers          182 in the sample (open), from 708  206 in the sample (open), from 708
+verdict                      OPEN: drc open on M4.W.5, the       FAIL: electrical failed on the
+                             pending row; every other check      slew of one scan_en net, drc open
+                             passed or had nothing to judge      on M4.W.5
+setup slack, func, SS        +37.3 ps                            +37.2 ps
+hold slack, worst corner     +7.5 ps (FF, an SRAM input,         +10.0 ps (FF)
+                             estimate)
+slew, SS                     passed, worst 250.3 ps              11 pins over 320 ps, worst 386.4
+                                                                 ps
+routing check                5 of 5, no marker                   5 of 5, no marker
+DRC, M4.W.5 markers          206 in the sample (open), from 708  182 in the sample (open), from 708
                              affected pins on the die            affected pins on the die
 LVS                          no open, short or port fault        no open, short or port fault
-static drop, VDD / VSS       1.483% / 1.419% (estimate)          1.488% / 1.369% (estimate)
-power at full rate, TT       120.5 mW (estimate)                 121.0 mW (estimate)
+static drop, VDD / VSS       1.827% / 1.719% (estimate)          1.483% / 1.419% (estimate)
+power at full rate, TT       120.4 mW (estimate)                 120.5 mW (estimate)
 hand-off check               21 of 21                            21 of 21
 ===========================  ==================================  ==================================
 
-Open rows of ``signoff/pending`` on closing-2: one, the line-buffer SRAM pin
+Open rows of ``signoff/pending`` on closing-5: one, the line-buffer SRAM pin
 DRC (M4.W.5). It covers the 708 line-buffer pins that the macros' own supply
 straps crowd (59 of the 77 routed pins of each of the 12 macros), whose
-only legal entry is narrower than the rule, and closing-2's sample found
-182 markers at them. Its cause and the two ways to mend it are in
+only legal entry is narrower than the rule, and closing-5's sample found
+206 markers at them. Its cause and the two ways to mend it are in
 "Integration notes", section Sign-off state and open items.
 
 What was not run
 ----------------
 
-Each item holds for closing-2.
+Each item holds for closing-5.
 
-* ``signoff run --release`` was not run, because the verdict is not SIGNOFF
-  OPEN with the M4.W.5 row alone, and a release run accepts no open row in
-  any case.
-* The fix of the ``scan_en`` slew (20f1f84) has been judged at global
-  route only, with no routed layout or sign-off.
+* ``signoff run --release`` was not run. A release run accepts no open row,
+  so it would fail on the M4.W.5 row, and it takes about two hours.
 * The sign-off's DRC runs on a sample of the die's windows (213 of 1,065),
   not on all of them, and it does not judge the rules that the kit's stock
-  blocks break too (115,085 markers in 15 rules).
+  blocks break too (85,510 markers in 14 rules).
 * There is no LVS deck for ASAP7. The sign-off traced the GDS's metal and
   vias to the cells' pins and extracted no device.
 * The kit has no antenna rules, so no antenna check was run.
