@@ -21,8 +21,8 @@ verdict is SIGNOFF OPEN: 27 checks pass, and drc is open on one
 rule, M4.W.5, the row listed in `signoff/pending`. The deck found 206
 markers in its sample of 213 of the die's 1,065 windows, all at line-buffer
 pins (103 pins), from 708 line-buffer pins on the die whose only legal entry
-is narrower than the rule (`runs/sram_pin_access.rst`); no bank pin and no
-other rule has a marker. This is a limit of the kit's SRAM abstract under
+is narrower than the rule (`runs/sram_pin_access.rst`); no bank pin has a
+marker, and no other judged rule. This is a limit of the kit's SRAM abstract under
 the forced turn of the line buffers, so the block is not signed off while
 the row stands. Frozen, antenna, rebuilt, levels, faults and record are
 N/A.
@@ -31,7 +31,7 @@ Closing-5 follows four closing runs, each ended by one cause that the next
 commit removed: routing markers at four response-bank pins (closing-1,
 fixed in 9be3878), the slew of one scan-enable leaf that the flow's timer
 did not see (closing-2, 20f1f84), global-route overflow from the rail
-stacks' M4 patch (closing-3, stopped at global route; 59356ff), and a hold
+stacks' M4 patch (closing-3, stopped after global route; 59356ff), and a hold
 miss of 3.9 ps at FF on two SRAM inputs that the ECO's Vt swaps could not
 reach (closing-4, stopped in sign-off; 0e58c0b). Console lines:
 `runs/signoff_closing5.txt`; figures written by the sign-off command:
