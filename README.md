@@ -103,8 +103,8 @@ Open:
   `runs/sram_pin_access.rst`). It needs a macro view from the memory's owner
   or a reviewed change of the memory arrangement.
 - Release 1.0 (`doc/release.rst` is a draft). `signoff run --release`
-  accepts no open row, so it cannot pass while the M4.W.5 row stands; its
-  run on closing-5's layout is recorded in `runs/closing_run.rst`.
+  accepts no open row, so it cannot pass while the M4.W.5 row stands, and
+  it has not been run to its end on closing-5's layout.
 - Hold at FF ends at +7.5 ps on one SRAM write-data path, under the flow's
   10 ps target (the sign-off needs 0). The global route's estimate of the
   SRAM write nets is pessimistic by up to 26 ps for hold, so the route
