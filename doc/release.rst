@@ -18,9 +18,10 @@ pins: M4.W.5").
 Closing-5, the closing run of commit 0e58c0b, reached that verdict: SIGNOFF
 OPEN, with drc open on the M4.W.5 row alone and every other check passed or
 with nothing to judge (see Sign-off). It is the run that a release would
-come from. The release run (``signoff run --release``) has not been run on
-closing-5. It takes about two hours and would fail while the M4.W.5 row
-stands. Figures below are closing-5's, with
+come from. The release run (``signoff run --release``) was started on
+closing-5's layout and failed drc on the M4.W.5 row, but it had not ended
+when this note was written, so release 1.0 is not made
+(run record "Closing run", section Release run on closing-5). Figures below are closing-5's, with
 closing-2's beside them for comparison. Paths through the SRAMs, the power
 and the drop rest on the SRAMs' typical-only views and are estimates.
 
@@ -129,8 +130,8 @@ What was not run
 
 Each item holds for closing-5.
 
-* ``signoff run --release`` was not run. A release run accepts no open row,
-  so it would fail on the M4.W.5 row, and it takes about two hours.
+* ``signoff run --release`` did not run to its end. A release run accepts
+  no open row, so it fails on the M4.W.5 row, and it takes over two hours.
 * The sign-off's DRC runs on a sample of the die's windows (213 of 1,065),
   not on all of them, and it does not judge the rules that the kit's stock
   blocks break too (85,510 markers in 14 rules).

@@ -354,6 +354,26 @@ M4 now carries the most signal wire (184,652 um,
 against 139,109 um on closing-2), and M2 and M6 less, since the strap
 columns no longer cut it.
 
+Release run on closing-5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/jialing_hdr.toml --release -j 12 --out
+build/signoff/release`` was started on closing-5's layout in its checkout
+at 20:38 and had not ended at 22:10, when this record was written, with the
+routing, ir, macros and constraint checks still running. By then it had
+passed lock, size, structure, design, bench, coverage, mutants, equiv,
+gatesim, placement, rtl, crossings, lvs, grid, electrical, parasitics,
+slack, corners and power, and failed drc on the pending row:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 2297 s
+            fail rule/M4.W.5: 206 of 'Min. horizontal width of M4 : 44nm' ...
+
+A release run accepts no open row, so its verdict cannot be better than
+FAIL while M4.W.5 stays open. Its verdict line is not recorded, because
+the run did not end.
+
 Our own checks on closing-1
 ---------------------------
 
