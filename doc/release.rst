@@ -1,13 +1,16 @@
-Jialing-HDR 1.0 release note (draft)
-====================================
+Jialing-HDR 1.0 release note
+============================
 
 Jialing-HDR 1.0 is the row-interleaved HDR reconstructor as a hard block in
 ASAP7: 706.32 x 144.72 um, NUM_DIRECTIONS = 7, ``clk`` at 1.1 GHz and
-``ctrl_clk`` at half that. This note is a draft, and release 1.0 has not
-been made.
+``ctrl_clk`` at half that. Release 1.0 is the commit tagged ``v1.0``, whose
+subject begins "Release 1.0". Its layout is closing-5's: the commits after
+the flow commit 0e58c0b change documents, run records and the tools' notes,
+none of which the build or the sign-off reads. It is not signed off, because
+drc stays open on the M4.W.5 row.
 
-The release waits for a closing run whose verdict is SIGNOFF OPEN with the
-M4.W.5 row of ``signoff/pending`` as its only open item. Even then
+The release comes from a closing run whose verdict is SIGNOFF OPEN with
+the M4.W.5 row of ``signoff/pending`` as its only open item.
 ``signoff run --release`` cannot pass while that row is open, because a
 release run allows nothing open. The row is a limit of the kit's SRAM
 abstract under the forced turn of the line-buffer macros, and three ways
@@ -18,10 +21,13 @@ pins: M4.W.5").
 Closing-5, the closing run of commit 0e58c0b, reached that verdict: SIGNOFF
 OPEN, with drc open on the M4.W.5 row alone and every other check passed or
 with nothing to judge (see Sign-off). It is the run that a release would
-come from. The release run (``signoff run --release``) was started on
-closing-5's layout and failed drc on the M4.W.5 row, but it had not ended
-when this note was written, so release 1.0 is not made
-(run record "Closing run", section Release run on closing-5). Figures below are closing-5's, with
+come from, and release 1.0 does. The release run on its layout ended with:
+
+::
+
+    SIGNOFF FAIL jialing_hdr (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
+
+28 checks passed and 5 had nothing to judge. The one failure is drc, on the same rule M4.W.5 with 206 markers in the deck's sample: a release run counts the pending row as a failure, so it cannot pass while that row stands. Figures that differ from closing-5's sign-off: rtl_simulation_s 5.035 against 4.971. (run record "Closing run", section Release run on closing-5). Figures below are closing-5's, with
 closing-2's beside them for comparison. Paths through the SRAMs, the power
 and the drop rest on the SRAMs' typical-only views and are estimates.
 
@@ -31,7 +37,7 @@ Release data
 =====================  ================================  ================================
 field                  closing-5                         closing-2, for comparison
 =====================  ================================  ================================
-release                1.0, not made                     1.0, not made
+release                1.0 (tag ``v1.0``)                1.0, not made
 RTL commit             afb3ec9 (frozen)                  afb3ec9 (frozen)
 flow commit            0e58c0b                           9be3878
 run                    ``make signoff`` from a clean     ``make signoff`` from a clean
@@ -130,8 +136,9 @@ What was not run
 
 Each item holds for closing-5.
 
-* ``signoff run --release`` did not run to its end. A release run accepts
-  no open row, so it fails on the M4.W.5 row, and it takes over two hours.
+* ``make signoff`` was not run again on the release commit itself. The
+  files that the build and the sign-off read are those of 0e58c0b, from
+  which closing-5 was built.
 * The sign-off's DRC runs on a sample of the die's windows (213 of 1,065),
   not on all of them, and it does not judge the rules that the kit's stock
   blocks break too (85,510 markers in 14 rules).

@@ -358,21 +358,15 @@ Release run on closing-5
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/jialing_hdr.toml --release -j 12 --out
-build/signoff/release`` was started on closing-5's layout in its checkout
-at 20:38 and had not ended at 22:10, when this record was written, with the
-routing, ir, macros and constraint checks still running. By then it had
-passed lock, size, structure, design, bench, coverage, mutants, equiv,
-gatesim, placement, rtl, crossings, lvs, grid, electrical, parasitics,
-slack, corners and power, and failed drc on the pending row:
+build/signoff/release`` ran on closing-5's layout in its checkout, from 20:38 to 22:24 UTC (106 minutes). It
+ended with:
 
 ::
 
-    FAIL  drc          3 of 4 items passed, 2297 s
-            fail rule/M4.W.5: 206 of 'Min. horizontal width of M4 : 44nm' ...
+    SIGNOFF FAIL jialing_hdr (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
 
-A release run accepts no open row, so its verdict cannot be better than
-FAIL while M4.W.5 stays open. Its verdict line is not recorded, because
-the run did not end.
+28 checks passed and 5 had nothing to judge. The one failure is drc, on the same rule M4.W.5 with 206 markers in the deck's sample: a release run counts the pending row as a failure, so it cannot pass while that row stands. Figures that differ from closing-5's sign-off: rtl_simulation_s 5.035 against 4.971. Its record check compared 19 figures with closing-5's ``signoff.csv`` and
+passed 19 of 19.
 
 Our own checks on closing-1
 ---------------------------

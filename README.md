@@ -37,6 +37,11 @@ reach (closing-4, stopped in sign-off; 0e58c0b). Console lines:
 `runs/signoff_closing5.txt`; figures written by the sign-off command:
 `runs/signoff.csv`.
 
+Release 1.0 is the commit tagged `v1.0`, whose subject begins "Release
+1.0", with closing-5's layout and views (`doc/release.rst`). Its release run
+(`signoff run --release` on closing-5's layout) fails, because a release
+run accepts no open row and M4.W.5 stays open (`runs/closing_run.rst`).
+
 RTL freeze: the RTL is frozen at commit afb3ec9 (NUM_DIRECTIONS 7 from commit
 404e873). From here an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message. The outline derived from that
@@ -102,9 +107,8 @@ Open:
   (`runs/sram_access.rst`, `runs/sram_pin_routes.rst`,
   `runs/sram_pin_access.rst`). It needs a macro view from the memory's owner
   or a reviewed change of the memory arrangement.
-- Release 1.0 (`doc/release.rst` is a draft). `signoff run --release`
-  accepts no open row, so it cannot pass while the M4.W.5 row stands, and
-  it has not been run to its end on closing-5's layout.
+- A release run that passes: `signoff run --release` accepts no open row,
+  so it cannot pass while the M4.W.5 row stands.
 - Hold at FF ends at +7.5 ps on one SRAM write-data path, under the flow's
   10 ps target (the sign-off needs 0). The global route's estimate of the
   SRAM write nets is pessimistic by up to 26 ps for hold, so the route
