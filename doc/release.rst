@@ -27,7 +27,9 @@ come from, and release 1.0 does. The release run on its layout ended with:
 
     SIGNOFF FAIL jialing_hdr (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
 
-28 checks passed and 5 had nothing to judge. The one failure is drc, on the same rule M4.W.5 with 206 markers in the deck's sample: a release run counts the pending row as a failure, so it cannot pass while that row stands. Figures that differ from closing-5's sign-off: rtl_simulation_s 5.035 against 4.971. (run record "Closing run", section Release run on closing-5). Figures below are closing-5's, with
+drc failed on the M4.W.5 row alone, as a release run allows no open row,
+and every other check passed or had nothing to judge (run record "Closing
+run", section Release run on closing-5). Figures below are closing-5's, with
 closing-2's beside them for comparison. Paths through the SRAMs, the power
 and the drop rest on the SRAMs' typical-only views and are estimates.
 

@@ -358,15 +358,19 @@ Release run on closing-5
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/jialing_hdr.toml --release -j 12 --out
-build/signoff/release`` ran on closing-5's layout in its checkout, from 20:38 to 22:24 UTC (106 minutes). It
-ended with:
+build/signoff/release`` ran on closing-5's layout in its checkout, from
+20:38 to 22:24 UTC (106 minutes). It ended with:
 
 ::
 
     SIGNOFF FAIL jialing_hdr (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
 
-28 checks passed and 5 had nothing to judge. The one failure is drc, on the same rule M4.W.5 with 206 markers in the deck's sample: a release run counts the pending row as a failure, so it cannot pass while that row stands. Figures that differ from closing-5's sign-off: rtl_simulation_s 5.035 against 4.971. Its record check compared 19 figures with closing-5's ``signoff.csv`` and
-passed 19 of 19.
+28 checks passed and 5 had nothing to judge. The one failure is drc, on
+M4.W.5 with the same 206 markers in the deck's sample: a release run counts
+the pending row as a failure, so it cannot pass while that row stands. Its
+record check compared 19 figures with closing-5's ``signoff.csv`` and passed
+19 of 19. Of the figures that both runs wrote, only the RTL simulation's run
+time differs (5.04 s against 4.97 s).
 
 Our own checks on closing-1
 ---------------------------

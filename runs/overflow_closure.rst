@@ -1,5 +1,5 @@
 Floorplan and placement trials: upright banks, station fences, overflow
-=====================================================================
+=======================================================================
 
 Route-4 to route-6 entered detailed routing with 244 tracks of global-route
 overflow. ``runs/overflow_route6.rst`` located it: 201 tracks below and

@@ -349,3 +349,15 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - deck M4.W.5 206 (sample), 708 pins on the die; routing check clean;
        no slew miss
      - ``closing_run.rst``
+   * - release-5
+     - 0e58c0b
+     - ``signoff run --release`` on closing-5's layout
+     - 7
+     - 64,904 at sign-off
+     - 9,252.6
+     - +37.3 (sign-off, SS)
+     - 0
+     - +7.5 FF (sign-off)
+     - as closing-5
+     - drc fails on the open M4.W.5 row (206 in the sample); 28 checks pass
+     - ``closing_run.rst``

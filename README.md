@@ -22,9 +22,9 @@ rule, M4.W.5, the row listed in `signoff/pending`. The deck found 206
 markers in its sample of 213 of the die's 1,065 windows, all at line-buffer
 pins (103 pins), from 708 line-buffer pins on the die whose only legal entry
 is narrower than the rule (`runs/sram_pin_access.rst`); no bank pin has a
-marker, and no other judged rule. This is a limit of the kit's SRAM abstract under
-the forced turn of the line buffers, so the block is not signed off while
-the row stands. Frozen, antenna, rebuilt, levels, faults and record are
+marker, and no other judged rule. This is a limit of the kit's SRAM
+abstract under the forced turn of the line buffers, so the block is not
+signed off while the row stands. Frozen, antenna, rebuilt, levels, faults and record are
 N/A.
 
 Closing-5 follows four closing runs, each ended by one cause that the next
