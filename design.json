@@ -90,6 +90,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/jialing_hdr_periods.sdc",
       "constraints/jialing_hdr_func.sdc"
     ]
   },

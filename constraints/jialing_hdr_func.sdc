@@ -2,9 +2,13 @@ source /opt/signoff/sdc.tcl
 
 # CLOCKS
 # ctrl_clk is divided from clk outside the block with rising edges aligned, so the two
-# are defined on their own ports and timed against each other as related clocks.
-create_clock -name clk -period 909 [get_ports clk]
-create_clock -name ctrl_clk -period 1818 [get_ports ctrl_clk]
+# are defined on their own ports and timed against each other as related clocks. The
+# grade's period file sets clk_period (ps) before this file is read.
+if {![info exists clk_period]} {
+  error "clk_period is not set: read the grade's period file first"
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ctrl_clk -period [expr {2 * $clk_period}] [get_ports ctrl_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -69,7 +73,7 @@ if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]} {
 # Both resets are asynchronous at the port and only clear their two-flop synchronisers.
 # A bound of one core period keeps each clear net short, and the hold check is dropped
 # because no clock launches the port.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 909 -ignore_clock_latency -from [get_ports ctrl_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports ctrl_rst_n]
 set_false_path -hold -from [get_ports ctrl_rst_n]

@@ -62,9 +62,10 @@ set_false_path -to $axi_outputs
 
 # NORTH: RESETS
 # Both resets are asynchronous at the port and only clear their two-flop synchronisers.
-# They keep the functional bound of 909 ps, which keeps each clear net short, and the
+# They keep the functional bound of one core period (clk_period, from the grade's period
+# file), which keeps each clear net short, and the
 # hold check is dropped because no clock launches the port.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 909 -ignore_clock_latency -from [get_ports ctrl_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports ctrl_rst_n]
 set_false_path -hold -from [get_ports ctrl_rst_n]
