@@ -1,4 +1,6 @@
-CONFIG = signoff/jialing_hdr.toml
+include flow/grade.mk
+
+CONFIG = $(GRADE_CONFIG)
 PYTHON ?= python3
 
 include tools/tools.mk
@@ -8,7 +10,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tools/sim.mk
 
-.PHONY: cases check-cases model-test bench early ci signoff clean
+.PHONY: cases check-cases model-test bench check_config early ci signoff clean
 
 # MODEL AND CASES
 cases:
@@ -23,18 +25,24 @@ model-test:
 # BENCH ON THE RTL
 # The sign-off configuration names the derived SRAM views, so they are built first.
 bench: $(FLOW_VIEW_LEFS)
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench$(GRADE_SUFFIX)
+
+# CONFIGURATION
+# The locked limits and the design items of the grade's configuration, which
+# need no layout.
+check_config: $(FLOW_VIEW_LEFS)
+	signoff run $(CONFIG) --only lock,design --out build/signoff/config$(GRADE_SUFFIX)
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: place
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early$(GRADE_SUFFIX)
 
 # CONTINUOUS INTEGRATION
 ci:
 	$(PYTHON) scripts/ci.py
 
 # FULL SIGN-OFF
-SIGNOFF_OUT = build/signoff/jialing_hdr
+SIGNOFF_OUT = build/signoff/$(GRADE_NAME)
 SIGNOFF_THREADS = 12
 
 # Rebuilds the layout from the checkout, runs the sign-off command, then our
@@ -53,4 +61,5 @@ signoff: $(FLOW_VIEW_LEFS)
 	exit $$(cat $(SIGNOFF_OUT).status)
 
 clean:
-	rm -rf build/synth build/flow build/signoff
+	rm -rf $(GRADE_SYNTH_DIR) $(GRADE_FLOW_WORK) $(GRADE_SIGNOFF_DIR)/*$(GRADE_NAME)* \
+	    $(GRADE_HANDOFF_DIR) $(GRADE_DFT_DIR)

@@ -95,3 +95,8 @@ export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
+
+# SPEED GRADE
+# A grade's own settings follow the common ones and may replace them; the
+# flow's variant folder is the grade's name (flow/grade.mk).
+-include $(FLOW_SCRIPTS)/$(FLOW_VARIANT)/config.mk

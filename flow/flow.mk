@@ -1,11 +1,17 @@
 FLOW_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
 FLOW_PROJECT_DIR := $(abspath $(dir $(FLOW_MAKEFILE))/..)
 include $(FLOW_PROJECT_DIR)/tools/pnr.mk
+include $(FLOW_PROJECT_DIR)/flow/grade.mk
 
-FLOW_WORK ?= $(FLOW_PROJECT_DIR)/build/flow
-FLOW_NETLIST ?= $(FLOW_PROJECT_DIR)/build/synth/jialing_hdr.v
-FLOW_SDC ?= $(FLOW_PROJECT_DIR)/build/synth/jialing_hdr.sdc
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/jialing_hdr/base
+# Each speed grade has its work folder and the stock flow's variant folder
+# (flow/grade.mk); its own settings, if any, stand in flow/VARIANT/config.mk.
+FLOW_WORK ?= $(GRADE_FLOW_WORK)
+FLOW_VARIANT = $(GRADE_FLOW_VARIANT)
+FLOW_NETLIST ?= $(GRADE_SYNTH_DIR)/jialing_hdr.v
+FLOW_SDC ?= $(GRADE_SYNTH_DIR)/jialing_hdr.sdc
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/jialing_hdr/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/jialing_hdr/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/jialing_hdr/$(FLOW_VARIANT)
 FLOW_SRC = $(FLOW_WORK)/src
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -31,6 +37,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_PROJECT_DIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
 	SDC_FILE=$(FLOW_SDC) \
 	NUM_CORES=$(FLOW_THREADS) \
@@ -77,12 +84,12 @@ $(FLOW_WORK)/detail_route.done: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SRC)/flow/rou
 	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SRC)/flow/route_export.tcl RUN_LOG_NAME_STEM=5_2_route_export run
 	ROUTE_LEFS="$(FLOW_LEFS)" ROUTE_THREADS=$(FLOW_ROUTE_THREADS) ROUTE_ITERATIONS=20 \
 	ROUTE_DEF_IN=$(FLOW_RESULTS)/5_2_global.def ROUTE_DEF_OUT=$(FLOW_RESULTS)/5_2_sram.def \
-	ROUTE_DRC=$(FLOW_WORK)/reports/asap7/jialing_hdr/base/5_route_drc.rpt \
+	ROUTE_DRC=$(FLOW_REPORTS)/5_route_drc.rpt \
 	    openroad -no_init -no_splash -exit $(FLOW_SRC)/flow/sram_pin_route.tcl \
-	    > $(FLOW_WORK)/logs/asap7/jialing_hdr/base/5_2_route_sram.log 2>&1
+	    > $(FLOW_LOGS)/5_2_route_sram.log 2>&1
 	python3 $(FLOW_PROJECT_DIR)/scripts/sram_pin_bars.py --def $(FLOW_RESULTS)/5_2_sram.def \
 	    $(addprefix --lef ,$(FLOW_VIEW_LEFS)) --out $(FLOW_RESULTS)/5_2_sram.def \
-	    >> $(FLOW_WORK)/logs/asap7/jialing_hdr/base/5_2_route_sram.log 2>&1
+	    >> $(FLOW_LOGS)/5_2_route_sram.log 2>&1
 	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) RUN_SCRIPT=$(FLOW_SRC)/flow/detail_route.tcl \
 	    RUN_LOG_NAME_STEM=5_2_route run
 	touch $@
@@ -107,7 +114,7 @@ $(ECO_SPEF): $(FLOW_RESULTS)/5_route.odb $(FLOW_SRC)/flow/eco_export.tcl $(FLOW_
 	ECO_LEFS="$(FLOW_LEFS)" ECO_DEF=$(FLOW_RESULTS)/5_route.def ECO_SPEF=$@ \
 	ECO_RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
 	    openroad -no_init -no_splash -threads $(FLOW_ROUTE_THREADS) -exit $(FLOW_SRC)/flow/eco_extract.tcl \
-	    > $(FLOW_WORK)/logs/asap7/jialing_hdr/base/6_1_eco_extract.log 2>&1
+	    > $(FLOW_LOGS)/6_1_eco_extract.log 2>&1
 
 $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_SPEF) $(FLOW_WORK)/final.inputs
 	ECO_SPEF=$(ECO_SPEF) $(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SRC)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco run
@@ -175,7 +182,7 @@ $(FLOW_WORK)/outline.mk: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SRC)/scripts/floorpl
 # A changed hook removes the databases from its stage on, so that the stock
 # flow starts again there. It follows the other hooks itself.
 FLOW_SRC_FILES = $(patsubst $(FLOW_PROJECT_DIR)/%,$(FLOW_SRC)/%,$(wildcard $(addprefix $(FLOW_PROJECT_DIR)/, \
-	flow/*.tcl flow/*.mk tools/pnr.mk scripts/floorplan.py scripts/layout_image.tcl)))
+	flow/*.tcl flow/*.mk flow/*/*.mk tools/pnr.mk scripts/floorplan.py scripts/layout_image.tcl)))
 
 .PHONY: FORCE flow_sources
 FORCE:
@@ -186,8 +193,12 @@ $(FLOW_SRC)/%: $(FLOW_PROJECT_DIR)/% FORCE
 
 flow_sources: $(FLOW_SRC_FILES)
 
+# The grade's own settings, read by flow/config.mk after the common ones.
+FLOW_VARIANT_CONFIG = $(patsubst $(FLOW_PROJECT_DIR)/%,$(FLOW_SRC)/%, \
+	$(wildcard $(FLOW_PROJECT_DIR)/flow/$(FLOW_VARIANT)/config.mk))
+
 $(FLOW_WORK)/floorplan.inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
-		$(FLOW_WORK)/outline.mk $(FLOW_SRC)/flow/config.mk $(FLOW_VIEW_LEFS) \
+		$(FLOW_WORK)/outline.mk $(FLOW_SRC)/flow/config.mk $(FLOW_VARIANT_CONFIG) $(FLOW_VIEW_LEFS) \
 		$(FLOW_SRC)/flow/dont_use.tcl $(FLOW_SRC)/flow/pin_order.tcl $(FLOW_SRC)/flow/scan_swap.tcl \
 		$(FLOW_SRC)/flow/floorplan.tcl $(FLOW_SRC)/flow/bus_stations.tcl $(FLOW_SRC)/flow/tapcell.tcl \
 		$(FLOW_SRC)/flow/pdn.tcl $(FLOW_SRC)/flow/pdn_pin_edges.tcl \
@@ -203,7 +214,7 @@ $(FLOW_WORK)/place_report.inputs: $(FLOW_WORK)/place.inputs $(FLOW_SRC)/flow/pla
 	rm -f $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.*
 	touch $@
 
-$(FLOW_WORK)/cts.inputs: $(PLACED_ODB) $(FLOW_SRC)/flow/config.mk \
+$(FLOW_WORK)/cts.inputs: $(PLACED_ODB) $(FLOW_SRC)/flow/config.mk $(FLOW_VARIANT_CONFIG) \
 		$(FLOW_SRC)/flow/flow.mk $(FLOW_SRC)/tools/pnr.mk \
 		$(FLOW_SRC)/flow/cts.tcl $(FLOW_SRC)/flow/cts_repair.tcl \
 		$(FLOW_SRC)/flow/stage_report.tcl

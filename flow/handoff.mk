@@ -8,8 +8,8 @@
 # Every session loads one corner alone. The timing models are written from
 # the constraints without the input driver, so that no port driver enters
 # their arcs.
-HANDOFF_DIR ?= $(FLOW_PROJECT_DIR)/build/handoff
-HANDOFF_SIGNOFF ?= $(FLOW_PROJECT_DIR)/build/signoff/jialing_hdr
+HANDOFF_DIR ?= $(GRADE_HANDOFF_DIR)
+HANDOFF_SIGNOFF ?= $(GRADE_SIGNOFF_DIR)/$(GRADE_NAME)
 HANDOFF_THREADS = 4
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
@@ -18,10 +18,15 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_NAME),.gds .lef .v \
 	$(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) \
 	$(HANDOFF_MODES:%=_%.sdc) $(HANDOFF_MODES:%=_%_resolved.sdc))
 HANDOFF_CASE = $(FLOW_PROJECT_DIR)/tests/cases/check_handoff
-HANDOFF_CONSTRAINTS = $(FLOW_PROJECT_DIR)/constraints
 
 # The stock flow's run target is given folders of the hand-off's own, so
 # that nothing is written into the run that the views come from.
+# The sign-off names its inputs from the project's root.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+comma_list = $(subst $(space),$(comma),$(strip $(patsubst $(FLOW_PROJECT_DIR)/%,%,$(1))))
+
 HANDOFF_RUN = HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
 	$(FLOW_ORFS) NUM_CORES=$(HANDOFF_THREADS) RESULTS_DIR=$(HANDOFF_DIR)/results \
 	LOG_DIR=$(HANDOFF_DIR)/logs REPORTS_DIR=$(HANDOFF_DIR)/reports OBJECTS_DIR=$(HANDOFF_DIR)/objects \
@@ -33,22 +38,26 @@ handoff: $(HANDOFF_VIEWS) $(FLOW_PROJECT_DIR)/scripts/check_handoff.py test_chec
 	python3 $(FLOW_PROJECT_DIR)/scripts/check_handoff.py --def $(FINAL_DEF) \
 	    --lef $(HANDOFF_NAME).lef --netlist $(HANDOFF_NAME).v \
 	    $(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_NAME)_$(corner).lib) \
-	    --gds $(HANDOFF_NAME).gds $(addprefix --sdc $(HANDOFF_NAME)_,$(HANDOFF_MODES:=.sdc)) \
+	    --gds $(HANDOFF_NAME).gds \
+	    --sdc $(HANDOFF_NAME)_func.sdc=$(call comma_list,$(GRADE_FUNC_SDC)) \
+	    --sdc $(HANDOFF_NAME)_shift.sdc=$(call comma_list,$(GRADE_SHIFT_SDC)) \
 	    --signoff-report $(HANDOFF_SIGNOFF)/report.json \
-	    --config $(FLOW_PROJECT_DIR)/signoff/jialing_hdr.toml > $(HANDOFF_DIR)/check_handoff.log; \
+	    --config $(FLOW_PROJECT_DIR)/$(GRADE_CONFIG) > $(HANDOFF_DIR)/check_handoff.log; \
 	status=$$?; cat $(HANDOFF_DIR)/check_handoff.log; exit $$status
 
 # The made-up case must fail exactly as expected.txt says: its LEF lacks a
 # pin, has one moved off its DEF place and is smaller than the die, its
 # obstructions and supply pins are wrong, its models lack arcs and clocks
 # and put the fast corner last, and its GDS and constraints are not the files
-# that the sign-off run read.
+# that the sign-off run read, and its joined shift constraints leave out the
+# period file, whose hash differs from the report's.
 test_check_handoff: $(FLOW_PROJECT_DIR)/scripts/check_handoff.py
 	mkdir -p $(HANDOFF_DIR)
 	! python3 $(FLOW_PROJECT_DIR)/scripts/check_handoff.py --def $(HANDOFF_CASE)/final.def \
 	    --lef $(HANDOFF_CASE)/block.lef --netlist $(HANDOFF_CASE)/block.v \
 	    $(foreach corner,$(HANDOFF_CORNERS),--lib $(HANDOFF_CASE)/block_$(corner).lib) \
 	    --gds $(HANDOFF_CASE)/block.gds --sdc $(HANDOFF_CASE)/block_func.sdc \
+	    --sdc $(HANDOFF_CASE)/block_shift.sdc=$(call comma_list,$(HANDOFF_CASE)/block_periods.sdc $(HANDOFF_CASE)/block_shift_part.sdc) \
 	    --signoff-report $(HANDOFF_CASE)/report.json \
 	    --config $(HANDOFF_CASE)/signoff.toml > $(HANDOFF_DIR)/check_handoff_case.log
 	grep '^FAIL' $(HANDOFF_DIR)/check_handoff_case.log | diff - $(HANDOFF_CASE)/expected.txt
@@ -57,9 +66,12 @@ $(HANDOFF_NAME).gds: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_NAME)_%.sdc: $(HANDOFF_CONSTRAINTS)/jialing_hdr_%.sdc
+# Each mode's constraints as one file: the grade's period file, then the mode's.
+$(HANDOFF_NAME)_func.sdc: $(GRADE_FUNC_SDC)
+$(HANDOFF_NAME)_shift.sdc: $(GRADE_SHIFT_SDC)
+$(HANDOFF_MODES:%=$(HANDOFF_NAME)_%.sdc):
 	mkdir -p $(@D)
-	cp $< $@
+	cat $^ > $@
 
 # ASAP7 has one set of extraction rules, so the sign-off's files of the three
 # corners hold the same parasitics; each is handed over under its corner.
@@ -70,20 +82,20 @@ $(HANDOFF_CORNERS:%=$(HANDOFF_NAME)_%.spef):
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/driverless.sdc: $(HANDOFF_CONSTRAINTS)/jialing_hdr_func.sdc
+$(HANDOFF_DIR)/driverless.sdc: $(HANDOFF_NAME)_func.sdc
 	mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -n set_driving_cell $@
 
 $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HANDOFF_NAME)_func_resolved.sdc &: \
 		$(FLOW_RESULTS)/6_final.odb $(HANDOFF_NAME)_slow.spef \
-		$(HANDOFF_CONSTRAINTS)/jialing_hdr_func.sdc $(FLOW_PROJECT_DIR)/flow/handoff.tcl
-	HANDOFF_VIEW=views HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)/jialing_hdr_func.sdc \
+		$(HANDOFF_NAME)_func.sdc $(FLOW_PROJECT_DIR)/flow/handoff.tcl
+	HANDOFF_VIEW=views HANDOFF_SDC=$(HANDOFF_NAME)_func.sdc \
 	HANDOFF_SPEF=$(HANDOFF_NAME)_slow.spef $(HANDOFF_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views run
 
 $(HANDOFF_NAME)_shift_resolved.sdc: $(FLOW_RESULTS)/6_final.odb $(HANDOFF_NAME)_slow.spef \
-		$(HANDOFF_CONSTRAINTS)/jialing_hdr_shift.sdc $(FLOW_PROJECT_DIR)/flow/handoff.tcl
-	HANDOFF_VIEW=shift HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)/jialing_hdr_shift.sdc \
+		$(HANDOFF_NAME)_shift.sdc $(FLOW_PROJECT_DIR)/flow/handoff.tcl
+	HANDOFF_VIEW=shift HANDOFF_SDC=$(HANDOFF_NAME)_shift.sdc \
 	HANDOFF_SPEF=$(HANDOFF_NAME)_slow.spef $(HANDOFF_RUN) CORNERS=slow RUN_LOG_NAME_STEM=shift run
 
 $(HANDOFF_NAME)_%.lib: $(FLOW_RESULTS)/6_final.odb $(HANDOFF_NAME)_%.spef \
@@ -109,7 +121,7 @@ pin_table: $(FINAL_DEF) $(FLOW_PROJECT_DIR)/scripts/pin_table.py $(FLOW_PROJECT_
 # and parasitics. The stock flow's run target gives the script the flow's
 # corners and libraries.
 BUS_SLACK_THREADS = 4
-BUS_SLACK_REPORTS = $(FLOW_WORK)/reports/asap7/jialing_hdr/base
+BUS_SLACK_REPORTS = $(FLOW_REPORTS)
 BUS_SLACK_ODB = $(FLOW_RESULTS)/6_final.odb
 BUS_SLACK_SPEF = $(FLOW_RESULTS)/6_final.spef
 BUS_SLACK_SDC = $(FLOW_RESULTS)/6_final.sdc
@@ -123,3 +135,26 @@ bus_slack: $(BUS_SLACK_ODB) $(BUS_SLACK_SPEF) $(BUS_SLACK_SDC) $(FLOW_PROJECT_DI
 	BUS_SLACK_THREADS=$(BUS_SLACK_THREADS) \
 	$(FLOW_ORFS) NUM_CORES=$(BUS_SLACK_THREADS) RUN_LOG_NAME_STEM=bus_slack \
 	    RUN_SCRIPT=$(FLOW_PROJECT_DIR)/scripts/bus_slack.tcl run
+
+# SETUP PATHS BY CLASS
+# Every setup endpoint within PATH_CLASSES_LIMIT ps at the slow corner, sorted
+# into the classes of scripts/path_classes.py, for one stage's database.
+PATH_CLASSES_STAGE ?= 3_place
+PATH_CLASSES_PARASITICS ?= placement
+PATH_CLASSES_LIMIT ?= 50
+PATH_CLASSES_THREADS = 4
+PATH_CLASSES_OUT = $(FLOW_REPORTS)/path_classes_$(PATH_CLASSES_STAGE)
+
+.PHONY: path_classes
+
+path_classes: $(FLOW_RESULTS)/$(PATH_CLASSES_STAGE).odb $(FLOW_PROJECT_DIR)/scripts/path_classes.tcl \
+		$(FLOW_PROJECT_DIR)/scripts/path_classes.py
+	mkdir -p $(dir $(PATH_CLASSES_OUT))
+	PATH_CLASSES_ODB=$(PATH_CLASSES_STAGE).odb PATH_CLASSES_PARASITICS=$(PATH_CLASSES_PARASITICS) \
+	PATH_CLASSES_LIMIT=$(PATH_CLASSES_LIMIT) PATH_CLASSES_PATHS=$(PATH_CLASSES_OUT).paths \
+	$(FLOW_ORFS) NUM_CORES=$(PATH_CLASSES_THREADS) RUN_LOG_NAME_STEM=path_classes_$(PATH_CLASSES_STAGE) \
+	    RUN_SCRIPT=$(FLOW_PROJECT_DIR)/scripts/path_classes.tcl run > $(PATH_CLASSES_OUT).log 2>&1 \
+	    || { tail -5 $(PATH_CLASSES_OUT).log; exit 1; }
+	python3 $(FLOW_PROJECT_DIR)/scripts/path_classes.py $(PATH_CLASSES_OUT).paths --limit $(PATH_CLASSES_LIMIT) \
+	    --title "$(GRADE_NAME) $(PATH_CLASSES_STAGE), slow corner, endpoints within $(PATH_CLASSES_LIMIT) ps" \
+	    --table $(PATH_CLASSES_OUT).txt --paths-out $(PATH_CLASSES_OUT).worst

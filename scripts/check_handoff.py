@@ -518,9 +518,18 @@ def sha256(path):
 
 
 def check_signoff_inputs(report, args):
+    """Each view equals the input of the same name that the sign-off read. A constraints view
+    given as VIEW=PART,PART equals those inputs one after the other, each of which the
+    sign-off read as it stands in the project."""
     inputs = json.loads(Path(args.signoff_report).read_text())["inputs"]
     wanted = [(args.gds, lambda key: key.endswith(".gds")), (args.def_file, lambda key: key.endswith(".def"))]
-    wanted += [(sdc, lambda key, name=Path(sdc).name: Path(key).name == name) for sdc in args.sdc]
+    joined = []
+    for sdc in args.sdc:
+        if "=" in sdc:
+            view, parts = sdc.split("=", 1)
+            joined.append((view, parts.split(",")))
+        else:
+            wanted.append((sdc, lambda key, name=Path(sdc).name: Path(key).name == name))
     wrong = []
     for path, match in wanted:
         keys = [key for key in inputs if match(key)]
@@ -528,8 +537,16 @@ def check_signoff_inputs(report, args):
             wrong.append(f"{Path(path).name} matches {len(keys)} inputs")
         elif sha256(path) != inputs[keys[0]]:
             wrong.append(f"{Path(path).name} differs from {keys[0]}")
+    for view, parts in joined:
+        for part in parts:
+            if part not in inputs:
+                wrong.append(f"{part} is no input of the sign-off run")
+            elif sha256(part) != inputs[part]:
+                wrong.append(f"{part} differs from the sign-off's input")
+        if Path(view).read_bytes() != b"".join(Path(part).read_bytes() for part in parts):
+            wrong.append(f"{Path(view).name} is not {' then '.join(parts)}")
     report.check("GDS, DEF and constraints are the files that the sign-off run read", not wrong,
-                 ", ".join(wrong) or f"{len(wanted)} files")
+                 ", ".join(wrong) or f"{len(wanted) + len(joined)} files")
 
 
 def read_exempt(path):
@@ -549,7 +566,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--sdc", action="append", required=True)
+    parser.add_argument("--sdc", action="append", required=True,
+                        help="a constraints view, or VIEW=PART,PART for one joined from the sign-off's inputs")
     parser.add_argument("--signoff-report", required=True)
     parser.add_argument("--config", required=True, help="sign-off configuration, for its unread inputs "
                                                         "and constant outputs")

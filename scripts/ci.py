@@ -3,7 +3,7 @@ import subprocess
 import sys
 import time
 
-# Each step is a make target; a step runs only when the steps it needs passed.
+# Each step is a make target with its variables; a step runs only when the steps it needs passed.
 STEPS = [
     ("tools", "tools", []),
     ("cases", "check-cases", []),
@@ -22,6 +22,7 @@ STEPS = [
     ("vt_share", "vt_share", ["placement"]),
     ("vt_share_fault", "test_vt_share", ["placement"]),
     ("handoff_fault", "test_check_handoff", []),
+    ("fast_config", "check_config GRADE=fast", []),
 ]
 
 
@@ -36,7 +37,7 @@ def main():
             continue
         start = time.time()
         print(f"----  {name}: make {target}", flush=True)
-        result = subprocess.run(["make", "--no-print-directory", target])
+        result = subprocess.run(["make", "--no-print-directory", *target.split()])
         minutes = (time.time() - start) / 60
         if result.returncode == 0:
             print(f"PASS  {name} ({minutes:.1f} min)", flush=True)

@@ -1,0 +1,2 @@
+# deliberate test input: a period file whose hash the report does not hold
+set clk_period 909
