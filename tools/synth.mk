@@ -1,14 +1,17 @@
 SYNTH_PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(SYNTH_PROJECT_DIR)/flow/grade.mk
 
 # A size given on the command line builds beside the main netlist.
 NUM_DIRECTIONS ?= 7
-SYNTH_DIR ?= $(SYNTH_PROJECT_DIR)/build/$(if $(filter command line,$(origin NUM_DIRECTIONS)),synth_$(NUM_DIRECTIONS),synth)
+SYNTH_DIR ?= $(if $(filter command line,$(origin NUM_DIRECTIONS)),$(SYNTH_PROJECT_DIR)/build/synth_$(NUM_DIRECTIONS)$(GRADE_SUFFIX),$(GRADE_SYNTH_DIR))
 SYNTH_THREADS ?= 4
 SYNTH_CPUS ?= 0-3
 
 SYNTH_RTL := $(addprefix $(SYNTH_PROJECT_DIR)/,$(shell python3 -c \
               'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SYNTH_PROJECT_DIR)/design.json))
-SYNTH_SDC = $(SYNTH_PROJECT_DIR)/constraints/jialing_hdr_func.sdc
+# The grade's period file, then the functional constraints, as one file.
+SYNTH_SDC_FILES = $(GRADE_FUNC_SDC)
+SYNTH_SDC = $(SYNTH_DIR)/jialing_hdr.sdc
 SYNTH_SCRIPT = $(SYNTH_PROJECT_DIR)/tools/synth.tcl
 SYNTH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_CELL_LIBS = $(foreach vt,LVT SLVT,\
@@ -30,14 +33,14 @@ synth: $(SYNTH_DIR)/jialing_hdr.v $(SYNTH_DIR)/jialing_hdr.sdc $(SYNTH_DIR)/cell
 # alone starts no new synthesis.
 $(SYNTH_DIR)/inputs.sha256: synth_force
 	@mkdir -p $(@D)
-	@cd $(SYNTH_PROJECT_DIR) && sha256sum $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBS) > $@.new
+	@cd $(SYNTH_PROJECT_DIR) && sha256sum $(SYNTH_RTL) $(SYNTH_SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_LIBS) > $@.new
 	@sed -i 's|$(SYNTH_PROJECT_DIR)/||' $@.new
 	@echo "NUM_DIRECTIONS=$(NUM_DIRECTIONS)" >> $@.new
 	@gatesyn --version >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # NETLIST
-$(SYNTH_DIR)/jialing_hdr.v: $(SYNTH_DIR)/inputs.sha256
+$(SYNTH_DIR)/jialing_hdr.v: $(SYNTH_DIR)/inputs.sha256 $(SYNTH_SDC)
 	rm -rf $(SYNTH_DIR)/stages
 	cd $(SYNTH_PROJECT_DIR) && SYNTH_OUT=$(SYNTH_DIR) NUM_DIRECTIONS=$(NUM_DIRECTIONS) \
 	    SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(SYNTH_SDC) SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" \
@@ -48,7 +51,8 @@ $(SYNTH_DIR)/jialing_hdr.v: $(SYNTH_DIR)/inputs.sha256
 	grep -h "FLOW-040\|FLOW-042" $(SYNTH_DIR)/synth.log
 
 $(SYNTH_DIR)/jialing_hdr.sdc: $(SYNTH_DIR)/inputs.sha256
-	cp $(SYNTH_SDC) $@
+	cat $(SYNTH_SDC_FILES) > $@.tmp
+	mv $@.tmp $@
 
 # CELLS AND AREA BY UNIT
 $(SYNTH_DIR)/cell_report.txt: $(SYNTH_DIR)/jialing_hdr.v $(SYNTH_PROJECT_DIR)/scripts/cell_report.py
