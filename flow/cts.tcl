@@ -68,6 +68,24 @@ foreach inst [$block getInsts] {
 }
 puts [format "clock tree: %d of %d clock gates moved to their registers, %.1f um apart on average before" \
   $moved $gates [expr {$distance_before / max(1, $gates)}]]
+
+# A grade may name a stronger gate (CLOCK_GATE_CELL), which then drives the
+# first level of its tree itself. ICGx1 drives 46 fF at most.
+if {[info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne ""} {
+  set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+  if {$gate_master eq "NULL"} {
+    error "clock tree: no cell $::env(CLOCK_GATE_CELL) in the libraries"
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name] && $name ne $::env(CLOCK_GATE_CELL)} {
+      $inst swapMaster $gate_master
+      incr swapped
+    }
+  }
+  puts "clock tree: $swapped clock gates changed to $::env(CLOCK_GATE_CELL)"
+}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -158,3 +158,20 @@ path_classes: $(FLOW_RESULTS)/$(PATH_CLASSES_STAGE).odb $(FLOW_PROJECT_DIR)/scri
 	python3 $(FLOW_PROJECT_DIR)/scripts/path_classes.py $(PATH_CLASSES_OUT).paths --limit $(PATH_CLASSES_LIMIT) \
 	    --title "$(GRADE_NAME) $(PATH_CLASSES_STAGE), slow corner, endpoints within $(PATH_CLASSES_LIMIT) ps" \
 	    --table $(PATH_CLASSES_OUT).txt --paths-out $(PATH_CLASSES_OUT).worst
+
+# CLOCK TREE OCV
+# Latency, levels, skew, port skew and the setup margin that the derates
+# take on the unshared part of the tree, for one stage's database. The
+# script reads the slow, typical and fast corners.
+CLOCK_OCV_STAGE ?= 4_cts
+CLOCK_OCV_PATHS ?= 500
+CLOCK_OCV_THREADS = 4
+CLOCK_OCV_REPORT = $(FLOW_REPORTS)/clock_ocv_$(CLOCK_OCV_STAGE).rpt
+
+.PHONY: clock_ocv
+
+clock_ocv: $(FLOW_RESULTS)/$(CLOCK_OCV_STAGE).odb $(FLOW_PROJECT_DIR)/scripts/clock_ocv.tcl
+	mkdir -p $(FLOW_REPORTS)
+	CLOCK_OCV_ODB=$(CLOCK_OCV_STAGE).odb CLOCK_OCV_PATHS=$(CLOCK_OCV_PATHS) CLOCK_OCV_REPORT=$(CLOCK_OCV_REPORT) \
+	$(FLOW_ORFS) NUM_CORES=$(CLOCK_OCV_THREADS) CORNERS='slow typ fast' \
+	    RUN_LOG_NAME_STEM=clock_ocv_$(CLOCK_OCV_STAGE) RUN_SCRIPT=$(FLOW_PROJECT_DIR)/scripts/clock_ocv.tcl run
