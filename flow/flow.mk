@@ -45,7 +45,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(PNR_FLOW_VARS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place image check_floorplan test_check_floorplan cts route final route_image
+.PHONY: floorplan place image check_floorplan test_check_floorplan cts grt route final route_image
 
 floorplan: flow_sources $(FLOW_WORK)/floorplan.inputs
 	$(FLOW_ORFS) floorplan
@@ -64,6 +64,11 @@ FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 
 cts: flow_sources $(FLOW_WORK)/cts.inputs
 	$(FLOW_ORFS) cts
+
+# Global routing with its repairs alone, to judge a change before detailed
+# routing.
+grt: flow_sources cts $(FLOW_WORK)/route.inputs
+	$(FLOW_ORFS) $(FLOW_RESULTS)/5_1_grt.odb
 
 route: flow_sources cts $(FLOW_WORK)/route.inputs
 	$(FLOW_ORFS) SKIP_DETAILED_ROUTE=1 $(FLOW_RESULTS)/5_2_route.odb

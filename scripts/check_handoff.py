@@ -549,12 +549,19 @@ def check_signoff_inputs(report, args):
                  ", ".join(wrong) or f"{len(wanted) + len(joined)} files")
 
 
-def read_exempt(path):
-    config = tomllib.loads(Path(path).read_text())
+def read_exempt(path, root=None):
+    """The unread inputs and constant outputs that the configuration allows, in it and in the
+    files that it includes (named from the project's root, the folder above signoff/)."""
+    path = Path(path)
+    root = root or path.resolve().parent.parent
+    config = tomllib.loads(path.read_text())
     exempt = set()
     for entry in config.get("allow", []):
         if entry.get("what") in ("unread_input", "constant_output"):
             exempt.update(entry.get("names", []))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        exempt |= read_exempt(root / name, root)
     return exempt
 
 
