@@ -3,7 +3,7 @@ Jialing-HDR 1.0 release note
 
 Jialing-HDR 1.0 is the row-interleaved HDR reconstructor as a hard block in
 ASAP7: 706.32 x 144.72 um, NUM_DIRECTIONS = 7, ``clk`` at 1.1 GHz and
-``ctrl_clk`` at half that. Release 1.0 is the commit tagged ``v1.0``, whose
+``ctrl_clk`` at half that. Release 1.0 is commit b695b46, whose
 subject begins "Release 1.0". Its layout is closing-5's: the commits after
 the flow commit 0e58c0b change documents, run records and the tools' notes,
 none of which the build or the sign-off reads. It is not signed off, because
@@ -39,7 +39,7 @@ Release data
 =====================  ================================  ================================
 field                  closing-5                         closing-2, for comparison
 =====================  ================================  ================================
-release                1.0 (tag ``v1.0``)                1.0, not made
+release                1.0 (commit b695b46)              1.0, not made
 RTL commit             afb3ec9 (frozen)                  afb3ec9 (frozen)
 flow commit            0e58c0b                           9be3878
 run                    ``make signoff`` from a clean     ``make signoff`` from a clean

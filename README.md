@@ -37,8 +37,7 @@ reach (closing-4, stopped in sign-off; 0e58c0b). Console lines:
 `runs/signoff_closing5.txt`; figures written by the sign-off command:
 `runs/signoff.csv`.
 
-Release 1.0 is the commit tagged `v1.0`, whose subject begins "Release
-1.0", with closing-5's layout and views (`doc/release.rst`). Its release run
+Release 1.0 is commit b695b46 ("Release 1.0: ..."), with closing-5's layout and views (`doc/release.rst`). Its release run
 (`signoff run --release` on closing-5's layout) fails, because a release
 run accepts no open row and M4.W.5 stays open (`runs/closing_run.rst`).
 
