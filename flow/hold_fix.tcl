@@ -38,6 +38,51 @@ proc clock_driver {iterm} {
   return NULL
 }
 
+# SETUP GUARD
+# A slower twin also slows every setup path through the cell, and a later
+# launch clock every path from its flops. At 833 ps a launching flop and an
+# inverter swapped for a hold path into one merge register took another of
+# their paths, into the radiance's column sum, to -6.2 ps (grade-1). A swap
+# is undone where it takes the design's worst setup slack below the flow's
+# setup margin, or below the worst slack before the ECO where that was
+# already lower.
+proc setup_wns {} {
+  get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack
+}
+set setup_before [setup_wns]
+set setup_floor [expr {min($setup_before, $::env(SETUP_SLACK_MARGIN))}]
+puts [format "hold fix: setup WNS %.1f ps before, floor %.1f ps" $setup_before $setup_floor]
+set setup_refused 0
+
+# Swaps inst to master and keeps it, or undoes it where the output's slew or
+# the setup guard refuses it; returns 1 for a kept swap.
+proc try_swap {inst master output} {
+  global slew_cap setup_floor setup_refused kept
+  set original [$inst getMaster]
+  $inst swapMaster $master
+  if {[get_property $output slew_max] > $slew_cap} {
+    $inst swapMaster $original
+    set kept([$inst getName]) 1
+    puts [format "hold fix: %s kept as %s, slew over %.0f ps as %s" [$inst getName] \
+      [$original getName] $slew_cap [$master getName]]
+    return 0
+  }
+  set wns [setup_wns]
+  if {$wns < $setup_floor} {
+    $inst swapMaster $original
+    set kept([$inst getName]) 1
+    incr setup_refused
+    puts [format "hold fix: %s kept as %s, setup WNS %.1f ps as %s" [$inst getName] \
+      [$original getName] $wns [$master getName]]
+    return 0
+  }
+  return 1
+}
+
+proc output_pin {inst} {
+  get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"
+}
+
 set swapped 0
 for {set round 1} {$round <= 4} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin \
@@ -58,9 +103,10 @@ for {set round 1} {$round <= 4} {incr round} {
           break
         }
         set master [twin $driver SL]
-        if {$master ne "NULL"} {
-          $driver swapMaster $master
-          incr changed
+        if {$master ne "NULL" && ![info exists kept([$driver getName])]} {
+          if {[try_swap $driver $master [output_pin $driver]]} {
+            incr changed
+          }
           break
         }
         set pin [$driver findITerm A]
@@ -74,14 +120,7 @@ for {set round 1} {$round <= 4} {incr round} {
       set inst [$block findInst [get_full_name [get_property $pin instance]]]
       set master [twin $inst R]
       if {$master ne "NULL" && ![info exists kept([$inst getName])]} {
-        set original [$inst getMaster]
-        $inst swapMaster $master
-        if {[get_property $pin slew_max] > $slew_cap} {
-          $inst swapMaster $original
-          set kept([$inst getName]) 1
-          puts [format "hold fix: %s kept as %s, slew over %.0f ps as %s" [$inst getName] \
-            [$original getName] $slew_cap [$master getName]]
-        } else {
+        if {[try_swap $inst $master $pin]} {
           incr changed
         }
       }
@@ -99,13 +138,8 @@ for {set round 1} {$round <= 4} {incr round} {
           }
           set master [twin $driver R]
           if {$master ne "NULL" && ![info exists kept([$driver getName])]} {
-            set original [$driver getMaster]
-            $driver swapMaster $master
-            set kept([$driver getName]) 1
-            set output [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
-            if {[get_property $output slew_max] > $slew_cap} {
-              $driver swapMaster $original
-            } else {
+            if {[try_swap $driver $master [output_pin $driver]]} {
+              set kept([$driver getName]) 1
               puts [format "hold fix: launch clock of %s delayed at %s" \
                 [get_full_name $start] [$driver getName]]
               incr changed
@@ -132,5 +166,5 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 set setup [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
 set hold [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
-puts [format "hold fix: %d cells swapped, setup WNS %.1f ps, hold WNS %.1f ps" $swapped \
-  [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
+puts [format "hold fix: %d cells swapped, %d refused by the setup guard, setup WNS %.1f ps, hold WNS %.1f ps" \
+  $swapped $setup_refused [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
