@@ -85,7 +85,10 @@ export SLEW_MARGIN = 15
 
 # ROUTING
 # Detailed routing is a stage of flow.mk, which routes the nets of the SRAM
-# pins first, through their pin vias.
+# pins first, through their pin vias. The global routes of the line buffers'
+# nets read their hold up to 44 ps too well, so the stage's repair sees that
+# much more margin there (flow/grt_hold.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_hold.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
 
 # Decap cells carry M1 shapes and come after the router, so the rows are

@@ -226,7 +226,7 @@ $(FLOW_WORK)/cts.inputs: $(PLACED_ODB) $(FLOW_SRC)/flow/config.mk $(FLOW_VARIANT
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	touch $@
 
-$(FLOW_WORK)/route.inputs: $(FLOW_WORK)/cts.inputs $(FLOW_SRC)/flow/route.tcl
+$(FLOW_WORK)/route.inputs: $(FLOW_WORK)/cts.inputs $(FLOW_SRC)/flow/grt_hold.tcl $(FLOW_SRC)/flow/route.tcl
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	touch $@
 

@@ -175,3 +175,23 @@ clock_ocv: $(FLOW_RESULTS)/$(CLOCK_OCV_STAGE).odb $(FLOW_PROJECT_DIR)/scripts/cl
 	CLOCK_OCV_ODB=$(CLOCK_OCV_STAGE).odb CLOCK_OCV_PATHS=$(CLOCK_OCV_PATHS) CLOCK_OCV_REPORT=$(CLOCK_OCV_REPORT) \
 	$(FLOW_ORFS) NUM_CORES=$(CLOCK_OCV_THREADS) CORNERS='slow typ fast' \
 	    RUN_LOG_NAME_STEM=clock_ocv_$(CLOCK_OCV_STAGE) RUN_SCRIPT=$(FLOW_PROJECT_DIR)/scripts/clock_ocv.tcl run
+
+# HOLD ESTIMATE
+# Hold at the fast corner on the global-route stage's estimate against the
+# routed layout with the ECO's extraction, endpoint by endpoint and net by
+# net (scripts/hold_estimate.tcl). The reports go to HOLD_ESTIMATE_DIR.
+HOLD_ESTIMATE_DIR = $(FLOW_REPORTS)/hold_estimate
+HOLD_ESTIMATE_THREADS = 4
+HOLD_ESTIMATE_RUN = HOLD_EST_THREADS=$(HOLD_ESTIMATE_THREADS) HOLD_EST_DIR=$(HOLD_ESTIMATE_DIR) \
+	$(FLOW_ORFS) NUM_CORES=$(HOLD_ESTIMATE_THREADS) RUN_SCRIPT=$(FLOW_PROJECT_DIR)/scripts/hold_estimate.tcl
+
+.PHONY: hold_estimate
+
+hold_estimate: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_route.odb $(ECO_SPEF) \
+		$(FLOW_PROJECT_DIR)/scripts/hold_estimate.tcl
+	HOLD_EST_ODB=$(FLOW_RESULTS)/5_1_grt.odb HOLD_EST_SDC=$(FLOW_RESULTS)/5_1_grt.sdc HOLD_EST_LABEL=estimate \
+	    $(HOLD_ESTIMATE_RUN) RUN_LOG_NAME_STEM=hold_estimate_estimate run
+	HOLD_EST_ODB=$(FLOW_RESULTS)/5_route.odb HOLD_EST_SDC=$(FLOW_RESULTS)/5_route.sdc \
+	HOLD_EST_SPEF=$(ECO_SPEF) HOLD_EST_LABEL=routed HOLD_EST_REFERENCE=estimate \
+	    $(HOLD_ESTIMATE_RUN) RUN_LOG_NAME_STEM=hold_estimate_routed run
+	head -30 $(HOLD_ESTIMATE_DIR)/routed.rst

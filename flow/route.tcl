@@ -1,3 +1,7 @@
+# The line buffers' hold margin of flow/grt_hold.tcl served the stage's
+# repair only.
+unset_clock_uncertainty -hold $::line_buffer_clocks
+
 # SLEW AFTER HOLD REPAIR
 # The stock stage repairs slew before it repairs hold, and the hold buffers
 # that it adds are not checked again: on route-4 one BUFx2 drove three SRAM
