@@ -195,3 +195,33 @@ hold_estimate: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_route.odb $(ECO_SPE
 	HOLD_EST_SPEF=$(ECO_SPEF) HOLD_EST_LABEL=routed HOLD_EST_REFERENCE=estimate \
 	    $(HOLD_ESTIMATE_RUN) RUN_LOG_NAME_STEM=hold_estimate_routed run
 	head -30 $(HOLD_ESTIMATE_DIR)/routed.rst
+
+# PORT TIMING
+# Worst setup at SS and hold at FF of each interface on the final layout
+# (scripts/port_timing.tcl), in four sessions of one corner each: functional
+# constraints at SS and at FF, shift constraints at SS, and the functional
+# constraints without the input driver at FF, as the timing models are
+# written. It reads the hand-off's constraints, logs and the sign-off's
+# SPEF, so make handoff runs first. Each session's lines that begin 'port'
+# give an interface, a side (max: setup, min: hold), the slack in ps and
+# the path.
+PORT_TIMING_DIR = $(FLOW_REPORTS)/port_timing
+PORT_TIMING_SESSION = PORT_LEFS='$(FLOW_LEFS)' PORT_DEF=$(FINAL_DEF) \
+	openroad -threads 2 -exit -no_init -no_splash $(FLOW_PROJECT_DIR)/scripts/port_timing.tcl
+
+.PHONY: port_timing
+
+port_timing: $(FINAL_DEF) $(HANDOFF_NAME)_func.sdc $(HANDOFF_NAME)_shift.sdc $(HANDOFF_DIR)/driverless.sdc \
+		$(FLOW_PROJECT_DIR)/scripts/port_timing.tcl
+	mkdir -p $(PORT_TIMING_DIR)
+	PORT_CORNER=slow PORT_SDC=$(HANDOFF_NAME)_func.sdc PORT_HANDOFF_LOG=$(HANDOFF_DIR)/logs/slow.log \
+	PORT_SPEF=$(HANDOFF_SIGNOFF)/parasitics/SS.spef $(PORT_TIMING_SESSION) > $(PORT_TIMING_DIR)/func_slow.log 2>&1
+	PORT_CORNER=fast PORT_SDC=$(HANDOFF_NAME)_func.sdc PORT_HANDOFF_LOG=$(HANDOFF_DIR)/logs/fast.log \
+	PORT_SPEF=$(HANDOFF_SIGNOFF)/parasitics/FF.spef $(PORT_TIMING_SESSION) > $(PORT_TIMING_DIR)/func_fast.log 2>&1
+	PORT_CORNER=slow PORT_SDC=$(HANDOFF_NAME)_shift.sdc PORT_HANDOFF_LOG=$(HANDOFF_DIR)/logs/slow.log \
+	PORT_SPEF=$(HANDOFF_SIGNOFF)/parasitics/SS.spef $(PORT_TIMING_SESSION) > $(PORT_TIMING_DIR)/shift_slow.log 2>&1
+	PORT_CORNER=fast PORT_SDC=$(HANDOFF_DIR)/driverless.sdc PORT_HANDOFF_LOG=$(HANDOFF_DIR)/logs/fast.log \
+	PORT_SPEF=$(HANDOFF_SIGNOFF)/parasitics/FF.spef $(PORT_TIMING_SESSION) > $(PORT_TIMING_DIR)/driverless_fast.log 2>&1
+	for session in func_slow func_fast; do echo "$$session"; \
+	  grep '^port \(pix\|meta\|axi\|scan_in \|scan_out \|rst_n\|ctrl_rst_n\|all\)' $(PORT_TIMING_DIR)/$$session.log \
+	  || exit 1; done
