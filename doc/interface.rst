@@ -30,7 +30,7 @@ meta_out_valid       out    1           clk        east    output 450 ps
 meta_out_data        out    128         clk        east    output 450 ps
 axi_*                both   see below   ctrl_clk   north   900 ps in and out
 irq                  out    1           ctrl_clk   north   output 900 ps
-clk                  in     1                      north   core clock, 1.1 GHz
+clk                  in     1                      north   core clock, 1.1 GHz (1.2 GHz grade: 1.2 GHz)
 ctrl_clk             in     1                      north   control clock, clk / 2, rising edges aligned
 rst_n                in     1                      north   core reset, active low, asynchronous
 ctrl_rst_n           in     1                      north   control reset, active low, asynchronous

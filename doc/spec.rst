@@ -6,7 +6,9 @@ stream. It takes two 12-bit pixels per core clock from the sensor front end,
 reconstructs for each pixel the exposure that its row lacks, merges the two
 exposures through a programmable camera-response table and sends two 20-bit
 radiance values with 12-bit confidences per clock to the Bayer pipe. It is one
-flat block in ASAP7 at 1.1 GHz with 20 SRAM macros on a 5:1 strip.
+flat block in ASAP7 at 1.1 GHz with 20 SRAM macros on a 5:1 strip, and the
+same RTL, floorplan and memories make a 1.2 GHz speed grade (section
+Clocks).
 
 The response table follows "Comparametric HDR Imaging for Digital Eye Glass,
 Wearable Cameras, and Sousveillance", section II (the comparametric camera
@@ -579,6 +581,9 @@ banks, the metadata pipe and the core side of control. ``ctrl_clk`` (1,818 ps)
 runs the AXI slave, the registers and the interrupt. It is ``clk`` divided by
 two outside the block with coincident rising edges, so the two are timed as
 one synchronous system: a path between them has one core period. The
+1.2 GHz speed grade runs ``clk`` at 833 ps and ``ctrl_clk`` at 1,666 ps with
+the same function, latencies in cycles and port budgets in ps; its limits
+are the specification's for that grade. The
 register values reach the shadow copies this way, and the core's events reach
 the control domain as pulses of two core cycles.
 

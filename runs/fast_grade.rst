@@ -1,0 +1,233 @@
+The 1.2 GHz grade
+=================
+
+The 1.2 GHz grade (level ``jialing_hdr_fast``) is release 1.0's RTL
+(NUM_DIRECTIONS 7), floorplan, SRAM placement, pin order, bus stations and
+power grid, laid out with the core clock at 833 ps and ``ctrl_clk`` at
+1,666 ps (``make ... GRADE=fast``). This record follows the grade from its
+first placement to its closing run. Times are setup slack at the slow
+corner (SS) in the ``func`` mode, with the 5% derates and 30 ps setup
+uncertainty of the constraints; SRAM paths rest on the typical-only macro
+views and are estimates.
+
+Runs
+----
+
+=========  ========  ==================================================================
+run        commit    what it is
+=========  ========  ==================================================================
+grade-1    d74363a   the released flow at 833 ps: placement, tree, global route, then
+                     detailed route and ECO in a scratch work folder
+grade-2    0c786cb   grade-1 with the grade's clock tree (section Clock tree), to
+                     global route
+=========  ========  ==================================================================
+
+Grade-1's ECO ran twice on the same routed database: once with the released
+ECO, once with its setup guard (85c3e37; section Grade-1 routed).
+
+Grade-1 ran the flow of release 1.0 unchanged. Its synthesis and placement
+equal those of ``make place GRADE=fast`` at d74363a (same netlist, same
+placed DEF), whose flow differs from release 1.0 only in the folders and the
+period's source.
+
+Path classes at placement
+-------------------------
+
+``make path_classes GRADE=fast`` sorts every endpoint within 50 ps into a
+class named by the units at the two ends of its path
+(``scripts/path_classes.py``; the first rule that matches names the class).
+At placement the clocks are still ideal and timing repair has not run; the
+placed slack shows what the netlist and the placer leave to the later
+stages. Grade-1's placement, 833 ps, against release 1.0's placement at
+909 ps (the same flow at the 1.1 GHz period):
+
+=================================  =====  =====  =====  ========  =========  =====  =======  ==============
+class                              < 0    < 25   < 50   worst ps  TNS ps     cells  deepest  909 ps: worst
+=================================  =====  =====  =====  ========  =========  =====  =======  ==============
+control to core                    35     115    275    -50.6     -544.0     24     30       +20.4
+direction costs within a lane      95     169    260    -31.3     -1,224.7   26     30       +28.1
+merge lane                         24     63     111    -24.0     -229.5     19     25       +3.6
+window to direction costs          6      11     15     -15.4     -38.0      28     28       +31.2
+response banks to bilinear step    1      1      10     -2.0      -2.0       15     17       +26.5
+clock-gate enables, port
+registers, line-buffer read to
+window, line-buffer writes and
+stations, costs to hysteresis
+choice, choice to interpolator,
+interpolator to merge, merge to
+response banks, control            0      0      0      > 50                                   > 50
+all                                161    359    671    -50.6     -2,038.2                     +3.6
+=================================  =====  =====  =====  ========  =========  =====  =======  ==============
+
+"cells" counts the cells after the launching register on the class's worst
+path, "deepest" the most on any of its paths within 50 ps. The worst paths:
+
+- control to core: ``u_shadow.cfg_ratio[1]`` to
+  ``u_direction.g_lane[0].u_lane.g_candidate_gain[3].u_gain.low_partial[11]``.
+  The shadowed ratio fans out to the gain units of both lanes; the placed
+  path spends 188 ps in the five buffers of that fan-out (the last, on a
+  49-load net, 83 ps) and one gate, before 17 cells of the gain's adder.
+- direction costs within a lane: ``u_centre_gain.gained[0]`` to
+  ``cost_12[38]`` of lane 1, 26 cells, of which a 16-load net at the end
+  (119 ps of slew, 79 ps) that placement's repair left unsized.
+- merge lane: ``u_radiance.span_22[10]`` to ``u_radiance.value[19]`` of
+  lane 0, 19 cells of the radiance multiply.
+- window to direction costs: ``u_window.g_row[0].cells[7][12]`` to
+  ``line_sum_high_9[11]`` of lane 1, 28 cells of the line sums.
+- response banks to bilinear step: bank 0 of lane 0 to
+  ``u_radiance.step0_20[19]``: the SRAM's read time and 15 cells.
+
+What each class needs, from these paths: the first four are logic depth of
+17 to 28 cells with long nets on them, which the flow's own repair after the
+clock tree sizes, buffers and moves to SLVT; none has a register that
+placement could not reach, and none ends at a port or a clock gate. The
+control-to-core class is the one that the RTL could also shorten (a copy of
+each shadowed register beside each lane, no cost in latency, since a
+shadowed value changes only at a frame start with the core idle); a
+multicycle path there would need a proof, since the locked bench can't take
+a new assertion. Both wait for what the repair leaves after the tree. The
+clock tree's latency costs every class alike through the derates on its
+unshared part (section Clock tree).
+
+After the tree and global route, grade-1 (released flow):
+
+=================================  ===========  ============  ============
+class                              grade-1,     grade-1,      grade-2,
+                                   tree stage   global route  global route
+=================================  ===========  ============  ============
+direction costs within a lane      +13.8        +15.9         +23.1
+control to core                    +20.4        +17.0         +24.6
+merge lane                         +23.3        +17.0         +25.4
+response banks to bilinear step    +28.2        +34.1         +32.6
+window to direction costs          +37.3        +36.6         +26.1
+port registers: input              +115.1       +73.0         > +50
+clock-gate enables                 +95.7        +121.6        > +50
+=================================  ===========  ============  ============
+
+The tree stage's figures use placement's wire estimate and the global
+route's its own routes, each the stage's own estimate.
+
+The repair after the tree closed every class with no RTL change: the
+flow's stage report read +13.8 ps after the tree and +16.6 ps after global
+route (with its 10 ps setup margin), and no class was within 13 ps of
+failing. So no class needs an RTL change or an exception at this grade; the
+control-to-core class closes with +17.0 ps in grade-1 and +24.6 ps in
+grade-2 on the global routes, and its register copies were not made.
+
+Clock tree
+----------
+
+The core clock enters at the middle of the north edge of the 706 x 145 um strip and reaches 10,008
+rising-edge registers, 57 clock gates and 20 SRAM clock pins. Almost every register (9,775) sits
+behind a gate. The released tree is a balanced binary trunk that runs out along the strip from the
+port, so every sink is padded up to the latency of the strip's ends. With 5% derates the timer's
+early and late clock latencies at SS lie about 14% apart, not 10%, because the slews differ too. A
+path therefore loses about 0.07 of the clock latency that it does not share, at launch and again
+at capture.
+
+Every figure below comes from the tree stage alone (``make cts GRADE=fast``), run on grade-1's
+placement, with placement parasitics, and ``make clock_ocv GRADE=fast`` (``scripts/clock_ocv.tcl``)
+measured each trial; trial 0 is grade-1's tree. Latency is midway between early and late, as the port budgets count it. The OCV loss is the
+launch's and the capture's half of that spread, less the CRPR credit, over the 500 worst setup
+endpoints of ``clk`` at the slow corner.
+
+========================================  ==================  ==================
+``clk``, SS unless named                  released (trial 0)  planned (trial 4)
+========================================  ==================  ==================
+registers, min / mean / max (ps)          337 / 345 / 399     280 / 284 / 320
+SRAM clock pins, min / max (ps)           366 / 473           302 / 349
+clock gates, min / max (ps)               169 / 302           127 / 242
+stage's latency range, derated (ps)       305 - 504           250 - 371
+levels to registers, min / max            8 / 16              9 / 13
+levels below gates, mean / max            3.2 / 6             3.2 / 5
+register skew, SS / FF (ps)               61.6 / 44.3         40.5 / 27.7
+OCV loss, median / max (ps)               34.4 / 45.2         28.1 / 35.3
+CRPR credit, median (ps)                  18.1                13.2
+port skew, SS / TT / FF (ps, limit 41.7)  54.2 / 41.5 / 33.1  24.8 / 20.2 / 18.4
+stage setup WNS / TNS, SS (ps)            +13.8 / 0           +15.1 / 0
+stage hold WNS, FF (ps)                   +10.0               +10.0
+hold buffers added by the repair          8,864               7,656
+clock slew at registers, TT (ps)          25.9                26.0
+========================================  ==================  ==================
+
+The released tree fails the port skew at SS already at this stage. Two port registers at the west
+end (``u_front.u_input.port_frame_start``, ``port_valid``) are 54 ps late, behind a ``BUFx2`` that
+drives 15 fF with a slew of 104 ps. The tree had used ``BUFx2`` and ``BUFx3`` as weak delay cells.
+
+Plan
+~~~~
+
+The floor of the latency is the way from the port to the strip's ends, about 350 um. Each hop of
+the trunk there took 40 to 55 ps, and every nearer sink was padded up to it, so fewer levels alone
+buy little. Faster cells on every level lower the floor, and with it the unshared latency of each
+path. We build the tree of SLVT buffers from ``BUFx4`` up and drive each gate's subtree from an
+``ICGx5`` (92 fF) in place of ``ICGx1`` (46 fF). Both settings are in the grade's own
+configuration, so the 1.1 GHz grade is built as before.
+
+Trials
+~~~~~~
+
+#. ``-max_slew 45 -root_buf BUFx24``, to cut levels. The levels fell to 7 or 8, but each level
+   got slower. Mean latency rose to 356 ps, the OCV loss to 43.1 / 44.7 ps, WNS to +11.6 ps and
+   hold buffers to 9,641. Port skew passed (27.8 ps). Dropped.
+#. ``-clone_clock_gates``, to put copies of each gate at the leaves. The router made no copy, and
+   the run matched trial 0 to the last digit. Dropped.
+#. ``ICGx5`` gates alone. Latency 336 ps, OCV loss 31.2 / 42.7 ps, WNS +17.2 ps, 8,394 hold
+   buffers, but port skew 53.0 ps (an east-end register behind a ``BUFx2``). The router still
+   built three levels below each gate.
+#. ``ICGx5`` and the SLVT buffer list, the figures above. Kept.
+#. The SLVT buffer list alone. Latency 298 ps, OCV loss 28.0 / 38.0 ps, WNS +20.1 ps and 7,426
+   hold buffers, but port skew 38.5 ps at FF, 3 ps from the limit.
+
+Trial 4 has the lowest insertion, the smallest worst OCV loss and 17 ps left on the port skew. Trial
+5 has 5 ps more setup slack after repair, a figure that moves by that much from run to run. Trial 6
+was the patch as delivered, and it repeated trial 4 exactly.
+
+Open points of the tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing beyond the tree stage was run: global route, detailed route and sign-off still have to
+  show the port skew and the slack. The clock was estimated on placement.
+- The router still puts about three levels below each gate. An own trunk with ``-clk_nets``
+  might do better, but it leaves gated branches unbalanced, so it was not tried.
+- The SRAM clock pins still come 18 to 65 ps after the registers' mean, because each SRAM hangs
+  on a wire up to 98 um long from its leaf.
+- SLVT clock buffers add leakage, which was not measured. The 1.1 GHz grade was not run with
+  these settings.
+
+Grade-1 routed
+--------------
+
+Grade-1 went on through the SRAM pin pass, detailed routing and the ECO
+with the released flow. Its global route kept 8 gcell edges over the
+adjusted capacity, all with free tracks (release 1.0: 1), and the router
+started from them. The ECO times the routed layout on OpenROAD's
+extraction, which gave the sign-off's slack exactly on closing-5
+(``runs/hold_estimate.rst``). Figures in ps, slow corner for setup and
+fast for hold:
+
+==============================================  ===========  ============
+figure                                          released     with the
+                                                ECO          setup guard
+==============================================  ===========  ============
+ECO: cells swapped (refused by the guard)       155          154 (1)
+ECO: setup WNS, hold WNS                        -6.2, +9.0   +19.5, +7.8
+flow's final report: setup WNS (failing ends)   -12.8 (7)    +15.7 (0)
+flow's final report: hold WNS                   +9.4         +9.4
+==============================================  ===========  ============
+
+The released ECO's hold fix swapped the launching flop
+``u_merge.g_lane[1].u_lane.fraction_long_20[3]`` and an inverter after it
+for their RVT twins to mend a hold path; another path from that flop, into
+``u_radiance.column0_21[21]``, then missed setup by 6.2 ps (95.7 ps of
+clock-to-output on the RVT flop, and 50 ps of launch-capture skew on the
+released tree). The hold fix now undoes each swap that takes the design's
+worst setup slack below the flow's 10 ps setup margin (or below the slack
+before the ECO, where that is lower): with it, one swap was refused, setup
+ended at +19.5 ps and hold at +7.8 ps. The guard changes nothing where no
+swap touches a setup path near the margin, as on closing-5 (+37.3 ps).
+
+Grade-1's hold, +7.8 ps at the ECO, has the same cause as release 1.0's
+(``runs/hold_estimate.rst``): the global route's estimate of the
+line-buffer nets is optimistic for hold by up to 44 ps, and the ECO's swaps
+can't make up the rest. The route stage now adds that margin (03d2d78).

@@ -144,10 +144,22 @@ The test command, which CI runs through `.ci/run`:
 It checks the tools and the generated cases, runs the model tests, the bench
 with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`),
 synthesis, equivalence of the netlist with the RTL, placement, the early
-sign-off run on the placed design and the floorplan check, and ends with a
-pass and fail count. Single steps are `make bench`, `make synth`,
+sign-off run on the placed design and the floorplan check of the 1.1 GHz
+grade, the lock and design items of the 1.2 GHz grade's configuration
+(`make check_config GRADE=fast`), and ends with a pass and fail count. Single steps are `make bench`, `make synth`,
 `make equiv`, `make place` and `make early`. `make cases` regenerates the
 cases after a change to the model.
+
+Every target builds the 1.1 GHz grade unless `GRADE=fast` selects the
+1.2 GHz grade: `make signoff GRADE=fast`, `make handoff GRADE=fast` and so
+on. The grades share the RTL, the constraints (each grade's period file in
+`constraints/` sets the period that they read), the floorplan and the
+flow; each has its sign-off configuration (`signoff/jialing_hdr.toml`,
+`signoff/jialing_hdr_fast.toml`), design file (`design.json`,
+`design_fast.json`) and build folders (`build/synth`, `build/flow` with the
+stock flow's variant `base`; `build/synth_fast`, `build/flow_fast` with
+variant `fast`), and the 1.2 GHz grade's own flow settings stand in
+`flow/fast/config.mk` (`flow/grade.mk` lists it all).
 
 The layout beyond placement runs outside CI. `make final` builds the clock
 trees, both routing passes, the ECO stage (`flow/eco.tcl`: extraction and a
@@ -164,3 +176,11 @@ the routed design (the scan shift simulation, the Vt share, the four-state
 simulation and the floorplan check), the hand-off views and the bus slack,
 and exits with the sign-off's status. It took 2 hours 29 minutes for
 closing-5.
+
+Reports for closing work, each on one grade's build: `make grt` stops
+after global routing, to judge a change there; `make path_classes` sorts a
+stage's setup endpoints into classes by the units at their ends; `make
+clock_ocv` measures a stage's clock tree and the margin that the derates
+take on it; `make hold_estimate` compares the global route's hold estimate
+with the routed layout; `make port_timing` (after `make handoff`) times
+each interface on the final layout.
