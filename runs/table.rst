@@ -361,3 +361,42 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - as closing-5
      - drc fails on the open M4.W.5 row (206 in the sample); 28 checks pass
      - ``closing_run.rst``
+   * - hold-1
+     - a6b2ae0 with the route stage's hold margin (committed as 03d2d78)
+     - ``make final`` on a copy of closing-5's build: tree again (same
+       database), global route, routing, ECO; 1.1 GHz
+     - 7
+     - 65,242 after global route (flow)
+     - n/a
+     - +36.7 (ECO, OpenROAD extraction)
+     - 0
+     - +10.0 FF (ECO, OpenROAD extraction)
+     - 1 track (0 after repairs)
+     - router's own count 708 (narrow SRAM pin vias)
+     - ``hold_estimate.rst``
+   * - grade-1
+     - d74363a (released flow), 1.2 GHz grade
+     - placement, tree, global route; routing and ECO in a scratch work
+       folder, ECO once more with the setup guard of 85c3e37
+     - 7
+     - 66,383 after global route (flow)
+     - n/a
+     - placed -50.6 (TNS -2,038.2); +16.6 (flow, global route); ECO -6.2,
+       with the guard +19.5 (OpenROAD extraction)
+     - 0 after the tree
+     - +7.8 FF (ECO with the guard)
+     - 13 tracks (8 edges over the adjusted capacity after repairs)
+     - not judged
+     - ``fast_grade.rst``
+   * - grade-2
+     - 0c786cb, 1.2 GHz grade
+     - placement, the grade's clock tree, global route
+     - 7
+     - 65,212 after global route (flow)
+     - n/a
+     - +15.1 (flow, tree); +24.3 (flow, global route)
+     - 0
+     - +10.1 FF (flow, global route)
+     - 8 tracks (2 edges over the adjusted capacity after repairs)
+     - not reached
+     - ``fast_grade.rst``
