@@ -20,6 +20,8 @@ grade-1    d74363a   the released flow at 833 ps: placement, tree, global route,
                      detailed route and ECO in a scratch work folder
 grade-2    0c786cb   grade-1 with the grade's clock tree (section Clock tree), to
                      global route
+closing-   ccee4e9   the closing run: ``make signoff GRADE=fast`` from a clean clone
+fast-1               with an empty build folder (section Closing run)
 =========  ========  ==================================================================
 
 Grade-1's ECO ran twice on the same routed database: once with the released
@@ -231,3 +233,33 @@ Grade-1's hold, +7.8 ps at the ECO, has the same cause as release 1.0's
 (``runs/hold_estimate.rst``): the global route's estimate of the
 line-buffer nets is optimistic for hold by up to 44 ps, and the ECO's swaps
 can't make up the rest. The route stage now adds that margin (03d2d78).
+
+Closing run: path classes routed
+--------------------------------
+
+Closing-fast-1 carries the grade's tree, the route stage's hold margin at
+the line buffers (``runs/hold_estimate.rst``) and the ECO's setup guard.
+Its global route read +24.3 ps of setup and kept 2 gcell edges over the
+adjusted capacity, all with free tracks. Its ECO started from +34.8 ps of
+setup and ended at +31.6 ps and +10.0 ps of hold with 35 swaps, none
+refused by the guard. The classes on its final layout, timed with
+OpenROAD's extraction of the routed layout (the ECO's parasitics), against
+grade-1's placement:
+
+=================================  ==================  =========================
+class                              grade-1 placed:     closing-fast-1 routed:
+                                   < 0, worst ps       < 50, worst ps
+=================================  ==================  =========================
+control to core                    35, -50.6           22, +35.1
+direction costs within a lane      95, -31.3           95, +38.6
+merge lane                         24, -24.0           14, +31.6
+window to direction costs          6, -15.4            3, +39.4
+response banks to bilinear step    1, -2.0             2, +41.7
+every other class                  none within 50      none within 50
+all                                161, -50.6          136 within 50, +31.6
+=================================  ==================  =========================
+
+The worst control-to-core path is the same one as at placement
+(``u_shadow.cfg_ratio[1]`` to ``low_partial[11]`` of lane 0's gain 3),
+now at +35.1 ps with 24 cells. No class needed an RTL change or a timing
+exception, so both grades still build from release 1.0's RTL.
