@@ -1,5 +1,27 @@
-Jialing-HDR 1.0 release note
-============================
+Jialing-HDR release notes
+=========================
+
+Releases are named by their commit; a tag is not part of the history that
+the repository delivers.
+
+Release 1.1 (not made)
+----------------------
+
+Release 1.1 is to add a 1.2 GHz speed grade of the same block (level
+``jialing_hdr_fast``, built with ``make signoff GRADE=fast``): release
+1.0's RTL, floorplan, outline, SRAM placement, pin order, bus stations and
+power grid, with ``clk`` at 833 ps and ``ctrl_clk`` at 1,666 ps. It is not
+made: its first closing run, closing-fast-1 (``make signoff GRADE=fast``
+from a clean clone of commit ccee4e9), ended SIGNOFF FAIL, with electrical
+failing on 2 pins over the slew limit and routing on one marker, beside the
+open M4.W.5 row (run record "The 1.2 GHz grade", section Closing run:
+closing-fast-1). Its timing passed in both modes at every corner (setup
++35.0 ps at SS, hold +10.0 ps at FF). The release waits for a closing run
+of that grade whose only open row is M4.W.5, and for the 1.1 GHz grade's
+``make signoff`` on the same flow.
+
+Release 1.0
+-----------
 
 Jialing-HDR 1.0 is the row-interleaved HDR reconstructor as a hard block in
 ASAP7: 706.32 x 144.72 um, NUM_DIRECTIONS = 7, ``clk`` at 1.1 GHz and
@@ -34,7 +56,7 @@ closing-2's beside them for comparison. Paths through the SRAMs, the power
 and the drop rest on the SRAMs' typical-only views and are estimates.
 
 Release data
-------------
+~~~~~~~~~~~~
 
 =====================  ================================  ================================
 field                  closing-5                         closing-2, for comparison
@@ -57,7 +79,7 @@ Both runs used the same sign-off command line:
     signoff run signoff/jialing_hdr.toml --record -j 12 --out build/signoff/jialing_hdr
 
 What is delivered
------------------
+~~~~~~~~~~~~~~~~~
 
 The views that ``make handoff`` writes, as "Integration notes", section
 Hand-off views, lists them:
@@ -73,7 +95,7 @@ With them go the integration notes and the interface, both at the release
 commit.
 
 How it is built
----------------
+~~~~~~~~~~~~~~~
 
 From a clean checkout of the release commit:
 
@@ -88,7 +110,7 @@ A run kept in another folder is handed over with
 Closing-5 was built by the first step alone, from commit 0e58c0b.
 
 Sign-off
---------
+~~~~~~~~
 
 Closing-5's verdict line:
 
@@ -134,7 +156,7 @@ only legal entry is narrower than the rule, and closing-5's sample found
 "Integration notes", section Sign-off state and open items.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 Each item holds for closing-5.
 

@@ -259,7 +259,72 @@ every other class                  none within 50      none within 50
 all                                161, -50.6          136 within 50, +31.6
 =================================  ==================  =========================
 
+``make hold_estimate GRADE=fast`` on closing-fast-1 compares the global
+route's hold estimate with the routed layout before the ECO, on the ECO's
+extraction: the line-buffer write inputs read 31.7 to 52.4 ps more hold on
+the estimate (10 inputs within 40 ps), more than the 44 ps margin on the
+worst, but the stage had left them 54 ps or more on the estimate, and the
+least routed was +29.0 ps. Before the ECO, 11 flop D inputs and 5 scan
+links lay under 10 ps (worst +7.2 ps); bank inputs kept +13.3 ps or more.
+The ECO's swaps took them to +10.0 ps.
+
 The worst control-to-core path is the same one as at placement
 (``u_shadow.cfg_ratio[1]`` to ``low_partial[11]`` of lane 0's gain 3),
 now at +35.1 ps with 24 cells. No class needed an RTL change or a timing
 exception, so both grades still build from release 1.0's RTL.
+
+Closing run: closing-fast-1
+---------------------------
+
+``make signoff GRADE=fast`` from a clean clone of commit ccee4e9 with an
+empty build folder, started at 01:46 UTC on 2026-12-22: 58 minutes to the
+final database (the 1.1 GHz grade's flow ran beside it on the same
+machine), then the sign-off command on 12 threads from 02:46 to 04:35. The
+sign-off's console lines are in ``signoff_closing_fast1.txt`` and its
+figures in ``signoff.csv`` (rows ``jialing_hdr_fast``). Its verdict:
+
+::
+
+    SIGNOFF FAIL jialing_hdr_fast (not signed off): 25 passed; failed: routing, electrical; open: drc;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Timing passed in both modes at every corner: setup +35.0 ps at SS in the
+``func`` mode (TT +184.7, FF +233.0), hold +27.0 ps at SS, +15.9 at TT and
++10.0 at FF. Clocks passed 13 of 13, with port skew 15.2 ps at SS against
+41.65 ps and the register tree's skew 46.3 ps. IR drop 2.00% on VDD and
+1.89% on VSS, power 133.2 mW at TT on the workload at 1.2 GHz, 100.7 mW of
+it from the SRAMs' views (all three estimates). 65,948 cells at sign-off.
+Three checks did not pass:
+
+- electrical, 2 pins over the 320 ps slew limit at SS (1 at TT and FF), in
+  both modes: ``hold10956/A`` at 471.7 ps and ``hold10949/A`` at 351.3 ps.
+  Each is the far load of a line-buffer write-data net that also drives
+  three SRAM pins (``net17841``: ``wd_in[10]`` of slots 0 to 2, odd side;
+  ``net17804``: ``wd_in[2]`` of slots 3 and 4, even side), driven by a hold
+  buffer of the flow's hold repair (``hold18474``, ``BUFx4``, 176 um away;
+  ``hold18437``, ``BUFx2``, 148 um away); which stage added them was not
+  traced. The SRAM pin pass routes every net of an SRAM pin, and
+  these two took 176.4 and 148.2 um of M2, whose resistance is 2 to 4
+  times that of M4 to M7, where the global route had put their long runs
+  on M4 to M7 (its guides give M2 only at the two cells' pins). The ECO
+  counted the same 2 pins before and after its swaps, and its swaps can't
+  mend them: no twin of the driver brings ``hold10956/A`` under 408 ps,
+  because the wire dominates. Long M2 runs on SRAM nets are not new: the
+  pin pass left 45 SRAM data nets with more than 100 um of M2 here, 26 on
+  closing-6 and 29 on closing-5, whose drivers met the limit.
+- routing, 1 marker: a V6 cut-spacing fault (``Lef58CutSpacingTable``) on
+  ``net3304``, a metadata-pipe net, at (435.472, 106.736) um, left by the
+  main router (its own count was 709, against 708 narrow pin vias on
+  closing-5).
+- drc, open on the pending row: M4.W.5, 198 markers in the deck's sample of
+  213 of the 1,065 windows, all at the line-buffer pins, as on the 1.1 GHz
+  grade.
+
+Next: the SRAM pin pass must keep the long runs of its nets off M2, and the
+V6 marker needs a clean detailed route of its net. A first trial of the
+first (``set_routing_layers -signal M3-M7`` in the pin pass) stopped the
+router: with M2 barred, a cell pin in the line buffers' channel had no way
+in (DRT-0255). A second trial with M2 and M3 kept but their capacity cut
+(layer adjustments 0.9 and 0.6) had not finished when this record was
+written. Both failures are the flow's and both grades share the pin pass,
+so the fix reruns both grades.

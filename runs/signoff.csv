@@ -16,3 +16,20 @@ jialing_hdr,setup_slack_ns,0.037337
 jialing_hdr,synth_cells,46217
 jialing_hdr,timed_endpoints,45100
 jialing_hdr,wire_length_um,633426
+jialing_hdr_fast,bench_cycles,56159
+jialing_hdr_fast,bench_metadata_latency_cycles,4
+jialing_hdr_fast,bench_pixel_latency_excess_cycles,34
+jialing_hdr_fast,bench_pixels_per_cycle,2
+jialing_hdr_fast,cell_area_um2,9411.68
+jialing_hdr_fast,core_area_um2,98560.8
+jialing_hdr_fast,die_area_um2,102219
+jialing_hdr_fast,excepted_endpoints,527
+jialing_hdr_fast,exceptions,16
+jialing_hdr_fast,hold_slack_ns,0.010012
+jialing_hdr_fast,max_delays_ns,0.833
+jialing_hdr_fast,period_ns,0.833
+jialing_hdr_fast,power_mw,133.199
+jialing_hdr_fast,setup_slack_ns,0.035042
+jialing_hdr_fast,synth_cells,46721
+jialing_hdr_fast,timed_endpoints,45100
+jialing_hdr_fast,wire_length_um,643599

@@ -400,3 +400,18 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - 8 tracks (2 edges over the adjusted capacity after repairs)
      - not reached
      - ``fast_grade.rst``
+   * - closing-fast-1
+     - ccee4e9, 1.2 GHz grade
+     - ``make signoff GRADE=fast`` from a clean clone: routed, final
+       database, full sign-off (SIGNOFF FAIL: routing, electrical; drc
+       open on M4.W.5), own checks, hand-off, bus slack
+     - 7
+     - 65,948 at sign-off
+     - 9,411.7
+     - +35.0 (sign-off, SS)
+     - 0
+     - +10.0 FF (sign-off)
+     - 8 tracks (2 edges over the adjusted capacity after repairs)
+     - deck M4.W.5 198 (sample); routing check 1 V6 cut-spacing marker;
+       2 pins over the slew limit
+     - ``fast_grade.rst``
