@@ -505,6 +505,71 @@ frame start, and new settings take effect at the first frame start after
 UPDATE.request is set. After a core reset alone, set UPDATE.request again to
 resume.
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade (level ``jialing_hdr_fast``) is the same block with
+``clk`` at 833 ps and ``ctrl_clk`` at 1,666 ps: the same RTL, ports, pin
+order, outline, floorplan, SRAM placement, supply pins and port budgets in
+ps. ``make handoff GRADE=fast`` writes its views into
+``build/handoff_fast/`` (same names and kinds as above), and our view check
+passed 21 of 21 on closing-fast-1's. Its clock tree is built of SLVT
+buffers, and its clock gates are ``ICGx5_ASAP7_75t_L``. Closing-fast-1 is
+not signed off (see Sign-off state and open items), so its figures below
+describe a layout that is not yet the one to integrate. Paths through the
+SRAMs, power and drop rest on the SRAMs' typical-only views and are
+estimates.
+
+=============================  ========  ========  ========  ================================
+figure                         SS        TT        FF        run
+=============================  ========  ========  ========  ================================
+``clk`` insertion delay        275.2 ps  211.6 ps  177.8 ps  closing-fast-1, sign-off clocks
+``ctrl_clk`` insertion delay   287.4 ps  212.3 ps  169.2 ps  closing-fast-1, sign-off clocks
+``clk`` port skew              15.2 ps   8.7 ps    6.5 ps    closing-fast-1, sign-off clocks
+``ctrl_clk`` port skew         2.2 ps    2.2 ps    2.3 ps    closing-fast-1, sign-off clocks
+=============================  ========  ========  ========  ================================
+
+The sign-off bounds the port skew at 41.65 ps for ``clk`` and 83.3 ps for
+``ctrl_clk`` at this grade. The chip balances its tree to these insertion
+delays, which are not the 1.1 GHz grade's.
+
+Port timing, from ``make port_timing GRADE=fast`` on closing-fast-1 (the
+sessions of Port timing above; setup at SS, hold at FF). Its worst setup
+path, +35.04 ps inside the merge lane, equals the sign-off's:
+
+=========================  ========  ==========  ==========  ==========
+interface                  clock     budget      setup       hold
+=========================  ========  ==========  ==========  ==========
+``pix_in_*`` (west)        clk       320 ps in   +255.0 ps   +25.5 ps
+``meta_in_*`` (west)       clk       450 ps in   +120.5 ps   +23.6 ps
+``pix_out_*`` (east)       clk       320 ps out  +343.5 ps   +36.9 ps
+``meta_out_*`` (east)      clk       450 ps out  +218.2 ps   +40.5 ps
+AXI inputs (north)         ctrl_clk  900 ps in   +233.8 ps   +10.1 ps
+AXI outputs and ``irq``    ctrl_clk  900 ps out  +527.2 ps   +49.1 ps
+(north)
+``scan_in`` (north)        clk       shift       not timed   +20.5 ps
+=========================  ========  ==========  ==========  ==========
+
+The tightest functional input hold, +10.1 ps on ``axi_wdata[17]`` at FF,
+leaves the chip's AXI fabric as little room as at the 1.1 GHz grade. The
+reset bounds of one period left 808.1 ps on ``rst_n`` and 782.6 ps on
+``ctrl_rst_n`` at SS. Without the input driver, as the timing models are
+written, the FF session reports +1.6 ps of hold from ``axi_wdata[17]``
+and +10.9 ps from ``scan_in[1]``, so the chip's AXI write data must not
+arrive earlier than its constraints' driver would make it.
+
+Power and drop at full rate (one 8,192 x 8 frame, two pixels a cycle at
+1.2 GHz, the SRAMs' analysis figures of 2.19 and 0.88 mW), from the
+sign-off on closing-fast-1: 133.2 mW at TT (estimate), 100.7 mW of it from
+the SRAMs' views and 2.8 mW of leakage; static drop 2.004% on VDD
+(14.0 mV, at lane 0's bank 2) and 1.886% on VSS (13.2 mV, at lane 1's bank
+0), both estimates, which leaves 1.00% on VDD and 1.11% on VSS of the 3%
+budget for the chip's own drop. Fixed latencies in cycles, throughput,
+scan chains and software are those of the 1.1 GHz grade (closing-fast-1's
+bench on the RTL and the routed netlist recorded 3 line periods plus 34
+cycles, 4 cycles of metadata latency and 2.000 pixels a cycle; its 8
+chains shifted on the routed netlist).
+
 Sign-off state and open items
 -----------------------------
 
@@ -519,6 +584,20 @@ ir among them, and six had nothing to judge (antenna among them, because the
 kit has no antenna rules). drc is open on the one row of
 ``signoff/pending``, so the verdict is OPEN and not FAIL. The hand-off check
 on closing-5's views passed 21 of 21.
+
+The 1.2 GHz grade's closing-fast-1 is not signed off either; its sign-off
+ended with:
+
+::
+
+    SIGNOFF FAIL jialing_hdr_fast (not signed off): 25 passed; failed: routing, electrical; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its timing passed in both modes at every corner. Electrical failed on 2
+pins over the 320 ps slew limit at SS (``hold10956/A`` at 471.7 ps and
+``hold10949/A`` at 351.3 ps, both far loads of line-buffer write nets that
+the SRAM pin pass routed over long runs of M2), routing on one V6
+cut-spacing marker on a metadata-pipe net, and drc is open on the same
+M4.W.5 row (198 markers in its sample). The items below are closing-5's.
 
 * **Scan enable slew, fixed.** Closing-2's electrical check failed at SS in
   both modes on 11 pins of one net of the ``scan_en`` buffer tree, up to

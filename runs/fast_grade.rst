@@ -314,8 +314,9 @@ Three checks did not pass:
   closing-6 and 29 on closing-5, whose drivers met the limit.
 - routing, 1 marker: a V6 cut-spacing fault (``Lef58CutSpacingTable``) on
   ``net3304``, a metadata-pipe net, at (435.472, 106.736) um, left by the
-  main router (its own count was 709, against 708 narrow pin vias on
-  closing-5).
+  main router: its own report lists it as a cut-spacing fault on V6,
+  beside the 708 narrow pin-via patches that it always counts, and the
+  flow does not stop on it.
 - drc, open on the pending row: M4.W.5, 198 markers in the deck's sample of
   213 of the 1,065 windows, all at the line-buffer pins, as on the 1.1 GHz
   grade.
