@@ -325,7 +325,19 @@ Next: the SRAM pin pass must keep the long runs of its nets off M2, and the
 V6 marker needs a clean detailed route of its net. A first trial of the
 first (``set_routing_layers -signal M3-M7`` in the pin pass) stopped the
 router: with M2 barred, a cell pin in the line buffers' channel had no way
-in (DRT-0255). A second trial with M2 and M3 kept but their capacity cut
-(layer adjustments 0.9 and 0.6) had not finished when this record was
-written. Both failures are the flow's and both grades share the pin pass,
-so the fix reruns both grades.
+in (DRT-0255). A second trial kept M2 and M3 but cut their capacity in
+the pin pass's global route (layer adjustments 0.9 and 0.6, the rest
+0.25), and ran the pin pass, detailed routing and the ECO again on
+closing-fast-1's global route (3 threads for routing, in a scratch work
+folder). SRAM data nets with more than 100 um of M2 fell from 45 to 12,
+the router ended with only its 708 narrow pin-via patches (no V6 fault),
+and the ECO ended at setup +34.5 ps and hold +10.1 ps; but the two nets,
+now on M4 (176.7 and 148.0 um), still left their far loads over the limit
+on the ECO's extraction: ``hold10949/A`` at 388.7 ps and ``hold10956/A``
+at 328.2 ps. So M2 is not the whole cause: each net is one driver for three
+SRAM pins and a load up to 176 um away, and the route stage's slew repair,
+which works on the global route's estimate, left both as they were (the
+estimate's slew on these pins was not read). The fix still to make repairs these nets against
+their routed length (a tighter slew target on the line-buffer write nets
+during the route stage's repair, or a repeater at the far load), and it
+changes a stage that both grades share, so both grades run again.

@@ -415,3 +415,18 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - deck M4.W.5 198 (sample); routing check 1 V6 cut-spacing marker;
        2 pins over the slew limit
      - ``fast_grade.rst``
+   * - slew-1
+     - ccee4e9 with M2 and M3 derated (0.9, 0.6) in the SRAM pin pass's
+       global route, not committed
+     - pin pass, detailed route and ECO again on closing-fast-1's global
+       route, 1.2 GHz grade
+     - 7
+     - as closing-fast-1
+     - n/a
+     - +34.5 (ECO, OpenROAD extraction)
+     - 0
+     - +10.1 FF (ECO, OpenROAD extraction)
+     - as closing-fast-1
+     - router's own count 708 (narrow SRAM pin vias); 2 pins over the slew
+       limit (388.7, 328.2 ps)
+     - ``fast_grade.rst``

@@ -9,23 +9,38 @@ camera-response table and sends two 20-bit radiance values with 12-bit
 confidences per clock to the Bayer pipe. It is one flat block in ASAP7 at
 1.1 GHz, with six 8,192-pixel line buffers in twelve SRAMs and two copies of
 the response table in eight more, on a strip five times as long as it is
-tall.
+tall. The same RTL, floorplan and memories make a 1.2 GHz speed grade
+(`make ... GRADE=fast`, level `jialing_hdr_fast`).
 
 ![Routed layout of closing-5, N = 7: line-buffer macros in three rows along the south edge, response banks upright along the north edge east of the centre](runs/layout_routed.png)
 
-**Status: not signed off.** The closing run, closing-5, is `make signoff`
-from a clean clone of commit 0e58c0b with an empty build folder: it rebuilt
-the layout, ran the full sign-off in both modes at SS, TT and FF, our own
-checks, the hand-off views and the bus slack (`runs/closing_run.rst`). Its
-verdict is SIGNOFF OPEN: 27 checks pass, and drc is open on one
-rule, M4.W.5, the row listed in `signoff/pending`. The deck found 206
-markers in its sample of 213 of the die's 1,065 windows, all at line-buffer
-pins (103 pins), from 708 line-buffer pins on the die whose only legal entry
-is narrower than the rule (`runs/sram_pin_access.rst`); no bank pin has a
-marker, and no other judged rule. This is a limit of the kit's SRAM
-abstract under the forced turn of the line buffers, so the block is not
-signed off while the row stands. Frozen, antenna, rebuilt, levels, faults and record are
-N/A.
+## Status
+
+Neither grade is signed off.
+
+- **1.1 GHz grade (`jialing_hdr`): SIGNOFF OPEN on closing-5, drc open on
+  M4.W.5 alone.** Closing-5 is `make signoff` from a clean clone of commit
+  0e58c0b (`runs/closing_run.rst`): 27 checks pass, and drc is open on the
+  M4.W.5 row of `signoff/pending`. BASESTATUS
+- **1.2 GHz grade (`jialing_hdr_fast`): SIGNOFF FAIL on closing-fast-1.**
+  Closing-fast-1 is `make signoff GRADE=fast` from a clean clone of commit
+  ccee4e9 (`runs/fast_grade.rst`): 25 checks pass; timing passes in both
+  modes at every corner (setup +35.0 ps at SS, hold +10.0 ps at FF), and
+  clocks, IR drop, power and LVS pass. Electrical fails on 2 pins over the
+  slew limit (471.7 and 351.3 ps against 320) at the far loads of two
+  line-buffer write nets that the SRAM pin pass routed over 148 and 176 um
+  of M2, routing fails on one V6 cut-spacing marker, and drc is open on
+  the same M4.W.5 row as the 1.1 GHz grade. Both failures are the flow's
+  and are open.
+
+M4.W.5 is a limit of the kit's SRAM abstract under the forced turn of the
+line buffers: the deck found 206 markers (1.1 GHz, closing-5) and 198
+(1.2 GHz) in its sample of 213 of the die's 1,065 windows, all at
+line-buffer pins, from 708 line-buffer pins on the die whose only legal
+entry is narrower than the rule (`runs/sram_pin_access.rst`); no bank pin
+has a marker, and no other judged rule. Console lines:
+`runs/signoff_closing5.txt`, `runs/signoff_closing_fast1.txt`; figures
+written by the sign-off command: `runs/signoff.csv`.
 
 Closing-5 follows four closing runs, each ended by one cause that the next
 commit removed: routing markers at four response-bank pins (closing-1,
@@ -33,13 +48,14 @@ fixed in 9be3878), the slew of one scan-enable leaf that the flow's timer
 did not see (closing-2, 20f1f84), global-route overflow from the rail
 stacks' M4 patch (closing-3, stopped after global route; 59356ff), and a hold
 miss of 3.9 ps at FF on two SRAM inputs that the ECO's Vt swaps could not
-reach (closing-4, stopped in sign-off; 0e58c0b). Console lines:
-`runs/signoff_closing5.txt`; figures written by the sign-off command:
-`runs/signoff.csv`.
+reach (closing-4, stopped in sign-off; 0e58c0b).
 
-Release 1.0 is commit b695b46 ("Release 1.0: ..."), with closing-5's layout and views (`doc/release.rst`). Its release run
+Releases are named by commit. Release 1.0 is commit b695b46, with
+closing-5's layout and views (`doc/release.rst`); its release run
 (`signoff run --release` on closing-5's layout) fails, because a release
 run accepts no open row and M4.W.5 stays open (`runs/closing_run.rst`).
+Release 1.1, which adds the 1.2 GHz grade, is not made: it waits for a
+closing run of that grade whose only open row is M4.W.5.
 
 RTL freeze: the RTL is frozen at commit afb3ec9 (NUM_DIRECTIONS 7 from commit
 404e873). From here an RTL change needs a reason from a report, a review or a
@@ -48,7 +64,7 @@ netlist at 52% starting utilization and exactly 5:1 is 702.00 x 140.40 um of
 core and 706.32 x 144.72 um of die (102,218.6 um2); the specification's
 floorplan section gives the derivation.
 
-## Targets and results
+## Targets and results: 1.1 GHz grade
 
 Figures come from closing-5 (commit 0e58c0b) unless the last column says
 otherwise; `runs/table.rst` lists every run. SRAM paths, power and drop rest
@@ -81,6 +97,39 @@ on the typical-only macro views, so those figures are estimates.
 | scan shift, routed netlist | every chain shifts | 8 chains of 1,350 to 1,351 flops pass | closing-5 |
 | hand-off views | checked against the layout | 21 of 21 checks pass | closing-5 |
 
+## Targets and results: 1.2 GHz grade
+
+Figures come from closing-fast-1 (`make signoff GRADE=fast` from a clean
+clone of commit ccee4e9) unless the last column says otherwise; limits are
+those of the specification for this grade (`signoff/jialing_hdr_fast.limits.toml`).
+SRAM paths, power and drop rest on the typical-only macro views, so those
+figures are estimates.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS, or OPEN with M4.W.5 alone | FAIL: routing (1 marker) and electrical (2 slew pins) fail, drc open on M4.W.5; 25 checks pass | closing-fast-1 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | 1.2 GHz (833 ps), slack >= 0 | +35.0 ps func (TT +184.7, FF +233.0), extracted | closing-fast-1 |
+| hold at SS, TT and FF | slack >= 0 | +27.0 ps SS, +15.9 TT, +10.0 FF, both modes | closing-fast-1 |
+| clocks | built trees, port registers near the mean arrival | clocks check passes (13 of 13); skew 46.3 ps, port skew 15.2 ps against 41.65; insertion 275.2 ps at SS (mean of the port registers) | closing-fast-1 |
+| control clock | 600 MHz, clk / 2 | timed as a related clock; met | closing-fast-1 |
+| size | about 50,000 placed cells, 20 SRAMs | 46,516 logic cells after synthesis, 65,948 at sign-off (no fill or tap); 20 SRAMs | closing-fast-1 |
+| RTL | release 1.0's, NUM_DIRECTIONS 7 | unchanged: no path class needed an RTL change (`runs/fast_grade.rst`) | closing-fast-1 |
+| outline | 706.32 x 144.72 um die | 102,218.6 um2, the 1.1 GHz grade's outline | closing-fast-1 |
+| SLVT share | at most 28% of cells | 21.1% of 65,948 cells (13,930 SLVT), routed; the clock tree is SLVT by design | closing-fast-1 |
+| static IR drop | within 3% a rail | 2.00% on VDD (14.0 mV), 1.89% on VSS (13.2 mV), estimate | closing-fast-1 |
+| power | none set | 133.2 mW at TT on the workload at 1.2 GHz, 100.7 mW of it from the SRAMs' views, estimate | closing-fast-1 |
+| LVS | clean | no open, short or port fault | closing-fast-1 |
+| routing | clean | 1 marker (V6 cut spacing on one net, fail); no open or short; 643,599 um of signal wire | closing-fast-1 |
+| DRC | no class beyond a stock block's | M4.W.5 only: 198 markers in the sample (open) | closing-fast-1 |
+| slew | 0.32 ns | 2 pins over at SS (worst 0.472 ns), 1 at TT and FF (fail) | closing-fast-1 |
+| global-route overflow | none | 8 tracks after the router's rip-up; 2 gcell edges over the adjusted capacity after the stage's repairs, all with free tracks | closing-fast-1 |
+| throughput, latencies | 2 pixels a cycle; 3 line times + 48; metadata 4 | 2.000; 3 line times + 34; 4, RTL and routed netlist | closing-fast-1 (bench, gatesim) |
+| bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid | pass | all pass | closing-fast-1 |
+| scan shift, routed netlist | every chain shifts | 8 chains of 1,350 to 1,351 flops pass | closing-fast-1 |
+| hand-off views | checked against the layout | 21 of 21 checks pass (`make handoff GRADE=fast`) | closing-fast-1 |
+| bus plan | routed slack per segment | every segment meets; tightest setup +119.4 ps (metadata, west pins to port register), line-buffer stations to macros +124.7 ps, tightest hold +16.2 ps | closing-fast-1 |
+| four-state netlist simulation, floorplan check | pass | pass; floorplan 63 of 63 | closing-fast-1 |
+
 ## Closed and open
 
 Closed: the specification and interface, the reference model and its cases,
@@ -95,23 +144,41 @@ final` alone, the full sign-off in `make signoff`, the scan shift simulation
 on the routed netlist, the four-state netlist simulation, the Vt-share
 check, the bus plan's routed slack per segment, and the hand-off views (GDS,
 LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) from `make
-handoff`, with the integration notes in `doc/integration.rst`.
+handoff`, with the integration notes in `doc/integration.rst`. For the
+1.2 GHz grade: its locked limits and configuration, the grade's build
+beside the 1.1 GHz one (`GRADE=fast`), the path classes at placement and
+on the routed layout (no RTL change needed), the grade's clock tree (SLVT
+buffers from `BUFx4` up, `ICGx5` gates: port skew 15.2 ps at sign-off
+against 41.65), the route stage's hold margin at the line buffers (both
+grades; hold closes at the flow's 10 ps margin in closing-fast-1), the
+ECO's setup guard (both grades), timing at every corner in both modes, and
+its hand-off views and own checks (`runs/fast_grade.rst`,
+`runs/hold_estimate.rst`).
 
 Open:
 
-- M4.W.5 at the line-buffer SRAM pins (`signoff/pending`): the 140.4 um core
-  turns the 166.6 um macros on their side, and on 708 pins no M4 shape beyond
-  the pin itself meets both the deck and the technology LEF. This is a limit
-  of the kit's SRAM abstract under that turn, tried three ways
-  (`runs/sram_access.rst`, `runs/sram_pin_routes.rst`,
+- M4.W.5 at the line-buffer SRAM pins, both grades (`signoff/pending`): the
+  140.4 um core turns the 166.6 um macros on their side, and on 708 pins no
+  M4 shape beyond the pin itself meets both the deck and the technology LEF.
+  This is a limit of the kit's SRAM abstract under that turn, tried three
+  ways (`runs/sram_access.rst`, `runs/sram_pin_routes.rst`,
   `runs/sram_pin_access.rst`). It needs a macro view from the memory's owner
   or a reviewed change of the memory arrangement.
 - A release run that passes: `signoff run --release` accepts no open row,
   so it cannot pass while the M4.W.5 row stands.
-- Hold at FF ends at +7.5 ps on one SRAM write-data path, under the flow's
-  10 ps target (the sign-off needs 0). The global route's estimate of the
-  SRAM write nets is pessimistic by up to 26 ps for hold, so the route
-  stage's hold repair leaves these paths to the ECO's swaps.
+- 1.2 GHz grade, electrical: 2 pins over the slew limit at the far loads of
+  two line-buffer write nets that the SRAM pin pass routed over 148 and
+  176 um of M2. Moving them onto M4 (a trial with M2 and M3 derated in
+  the pin pass) left them at 388.7 and 328.2 ps: each net is one driver for
+  three SRAM pins and a load up to 176 um away, which the route stage's
+  slew repair, working on the global route's estimate, left as it was. The fix, a repair
+  against the routed length, is not made; it reruns both grades
+  (`runs/fast_grade.rst`).
+- 1.2 GHz grade, routing: one V6 cut-spacing marker on one metadata net,
+  left by the main router.
+- Release 1.1 waits for a closing run of the 1.2 GHz grade that passes or
+  is open on M4.W.5 alone.
+- BASEOPEN
 
 ## Layout
 
