@@ -17,8 +17,12 @@ failing on 2 pins over the slew limit and routing on one marker, beside the
 open M4.W.5 row (run record "The 1.2 GHz grade", section Closing run:
 closing-fast-1). Its timing passed in both modes at every corner (setup
 +35.0 ps at SS, hold +10.0 ps at FF). The release waits for a closing run
-of that grade whose only open row is M4.W.5, and for the 1.1 GHz grade's
-``make signoff`` on the same flow.
+of that grade whose only open row is M4.W.5. The 1.1 GHz grade's ``make
+signoff`` on the same flow, closing-6 (commit ccee4e9), ended SIGNOFF OPEN
+with drc open on M4.W.5 alone, setup +36.8 ps and hold +10.0 ps at FF (run
+record "Closing run", section Closing-6); the fix of the 1.2 GHz grade's
+slew fault changes a stage that both grades share, so the 1.1 GHz grade
+runs again with it.
 
 Release 1.0
 -----------

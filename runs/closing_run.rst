@@ -1,6 +1,37 @@
 Closing run
 ===========
 
+Closing-6
+---------
+
+Closing-6 is ``make signoff`` from a clean clone of commit ccee4e9 with an
+empty build folder: the 1.1 GHz grade on the flow that both grades now
+share (the route stage's hold margin at the line buffers, the ECO's setup
+guard, the grade's build folders and period file). Its flow ran from 01:46
+to 02:42 UTC on 2026-12-22 beside the 1.2 GHz grade's closing run, and its
+sign-off from 04:35 to 06:10 on 12 threads, once that run's sign-off had
+ended. Verdict:
+
+::
+
+    SIGNOFF OPEN jialing_hdr (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+drc is open on the M4.W.5 row alone (206 markers in the sample, as on
+closing-5). Setup +36.8 ps at SS in the ``func`` mode (TT +223.3, FF
++286.7); hold +24.0 ps at SS, +14.2 at TT and +10.0 at FF in both modes,
+where closing-5 had +7.5 ps at FF: the route stage's hold margin
+(``hold_estimate.rst``) brings the flow's 10 ps target to the sign-off.
+Electrical passes 13 of 13 (worst slew 288.2 ps at SS), clocks 13 of 13
+(port skew 38.7 ps against 45.5), routing 5 of 5 (635,939 um of signal
+wire), IR 1.83% on VDD and 1.72% on VSS, power 120.6 mW at TT (estimates),
+65,446 cells, 7.59% SLVT. Own checks: scan shift 8 chains PASS, Vt share
+PASS, four-state PASS, floorplan check 63 of 63; the hand-off views and the
+bus slack were still running when this record was written. Console lines:
+``signoff_closing6.txt``; figures in ``signoff.csv`` (rows ``jialing_hdr``).
+
+Closing-5
+---------
+
 The closing run of the committed flow is closing-5, ``make signoff`` from a
 clean clone of commit 0e58c0b: SIGNOFF OPEN with drc open on M4.W.5 alone,
 the row in ``signoff/pending``. Closing-1 to closing-4 each ended on one

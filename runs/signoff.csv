@@ -3,19 +3,19 @@ jialing_hdr,bench_cycles,56159
 jialing_hdr,bench_metadata_latency_cycles,4
 jialing_hdr,bench_pixel_latency_excess_cycles,34
 jialing_hdr,bench_pixels_per_cycle,2
-jialing_hdr,cell_area_um2,9252.6
+jialing_hdr,cell_area_um2,9303.85
 jialing_hdr,core_area_um2,98560.8
 jialing_hdr,die_area_um2,102219
 jialing_hdr,excepted_endpoints,527
 jialing_hdr,exceptions,16
-jialing_hdr,hold_slack_ns,0.007523
+jialing_hdr,hold_slack_ns,0.010025
 jialing_hdr,max_delays_ns,0.909
 jialing_hdr,period_ns,0.909
-jialing_hdr,power_mw,120.431
-jialing_hdr,setup_slack_ns,0.037337
+jialing_hdr,power_mw,120.555
+jialing_hdr,setup_slack_ns,0.036799
 jialing_hdr,synth_cells,46217
 jialing_hdr,timed_endpoints,45100
-jialing_hdr,wire_length_um,633426
+jialing_hdr,wire_length_um,635939
 jialing_hdr_fast,bench_cycles,56159
 jialing_hdr_fast,bench_metadata_latency_cycles,4
 jialing_hdr_fast,bench_pixel_latency_excess_cycles,34

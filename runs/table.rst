@@ -430,3 +430,16 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - router's own count 708 (narrow SRAM pin vias); 2 pins over the slew
        limit (388.7, 328.2 ps)
      - ``fast_grade.rst``
+   * - closing-6
+     - ccee4e9, 1.1 GHz grade
+     - ``make signoff`` from a clean clone: routed, final database, full
+       sign-off (SIGNOFF OPEN, drc M4.W.5 only), own checks
+     - 7
+     - 65,446 at sign-off
+     - 9,303.9
+     - +36.8 (sign-off, SS)
+     - 0
+     - +10.0 FF (sign-off)
+     - 1 track (0 after repairs)
+     - deck M4.W.5 206 (sample); routing check clean; no slew miss
+     - ``closing_run.rst``

@@ -18,10 +18,13 @@ tall. The same RTL, floorplan and memories make a 1.2 GHz speed grade
 
 Neither grade is signed off.
 
-- **1.1 GHz grade (`jialing_hdr`): SIGNOFF OPEN on closing-5, drc open on
-  M4.W.5 alone.** Closing-5 is `make signoff` from a clean clone of commit
-  0e58c0b (`runs/closing_run.rst`): 27 checks pass, and drc is open on the
-  M4.W.5 row of `signoff/pending`. BASESTATUS
+- **1.1 GHz grade (`jialing_hdr`): SIGNOFF OPEN on closing-6, drc open on
+  M4.W.5 alone.** Closing-6 is `make signoff` from a clean clone of commit
+  ccee4e9, whose flow both grades share (`runs/closing_run.rst`): 27 checks
+  pass, and drc is open on the M4.W.5 row of `signoff/pending`. Setup
+  +36.8 ps at SS, hold +10.0 ps at FF (release 1.0's closing-5: +37.3 and
+  +7.5 ps), now at the flow's 10 ps hold target. Its hand-off views and bus
+  slack were still being made when this was committed.
 - **1.2 GHz grade (`jialing_hdr_fast`): SIGNOFF FAIL on closing-fast-1.**
   Closing-fast-1 is `make signoff GRADE=fast` from a clean clone of commit
   ccee4e9 (`runs/fast_grade.rst`): 25 checks pass; timing passes in both
@@ -66,36 +69,36 @@ floorplan section gives the derivation.
 
 ## Targets and results: 1.1 GHz grade
 
-Figures come from closing-5 (commit 0e58c0b) unless the last column says
-otherwise; `runs/table.rst` lists every run. SRAM paths, power and drop rest
+Figures come from closing-6 (`make signoff` from a clean clone of commit
+ccee4e9, the flow of both grades) unless the last column says otherwise; `runs/table.rst` lists every run. SRAM paths, power and drop rest
 on the typical-only macro views, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | 1.1 GHz, slack >= 0 | +37.3 ps func (TT +224.7, FF +285.8), shift +4,639.6 ps, extracted | closing-5 |
-| hold at SS, TT and FF | slack >= 0 | +24.3 ps SS, +14.4 TT, +7.5 FF, both modes | closing-5 |
-| clocks | built trees, port registers near the mean arrival | clocks check passes (13 of 13); skew 58.0 ps, port skew 39.4 ps against 45.5 | closing-5 |
-| control clock | 550 MHz, clk / 2 | timed as a related clock; met | closing-5 |
-| size | about 50,000 placed cells, 20 SRAMs | 46,034 logic cells after synthesis, 64,904 at sign-off (no fill or tap); 20 SRAMs | closing-5 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | 1.1 GHz, slack >= 0 | +36.8 ps func (TT +223.3, FF +286.7), extracted | closing-6 |
+| hold at SS, TT and FF | slack >= 0 | +24.0 ps SS, +14.2 TT, +10.0 FF, both modes | closing-6 |
+| clocks | built trees, port registers near the mean arrival | clocks check passes (13 of 13); skew 56.7 ps, port skew 38.7 ps against 45.5 | closing-6 |
+| control clock | 550 MHz, clk / 2 | timed as a related clock; met | closing-6 |
+| size | about 50,000 placed cells, 20 SRAMs | 46,034 logic cells after synthesis, 65,446 at sign-off (no fill or tap); 20 SRAMs | closing-6 |
 | `NUM_DIRECTIONS` | 4 to 12, nearest 50,000 placed | 7 (N = 8 placed 54,829) | trial_size, fcd1c7b |
-| outline | 5:1 from 52% starting utilization | 702.00 x 140.40 um core, 51.8% | closing-5 |
-| layers | signal M1 to M7, grid M8 and M9 | signals on M2 to M7; grid on M1, M2, M5, M8, M9 | closing-5 |
-| SLVT share | at most 28% of cells | 7.64% of 64,904 cells, routed | closing-5 |
-| static IR drop | within 3% a rail | 1.83% on VDD (12.8 mV), 1.72% on VSS, estimate | closing-5 |
-| power | none set | 120.4 mW at TT on the workload, 92.3 mW of it from the SRAMs' views, estimate | closing-5 |
-| LVS | clean | no open, short or port fault | closing-5 |
-| routing | clean | no marker, open or short; 633,426 um of signal wire | closing-5 |
-| DRC | no class beyond a stock block's | M4.W.5 only: 206 markers in the sample, 708 line-buffer pins on the die (open) | closing-5 |
-| slew | 0.32 ns | no pin over (worst 0.250 ns) | closing-5 |
-| global-route overflow | none | 1 track after the router's rip-up, none after the stage's repairs, so detailed routing starts from none | closing-5 |
-| bus plan | routed slack per segment | every segment meets (`doc/bus_plan.rst`) | closing-5 |
-| throughput | 2 pixels a cycle | 2.000, RTL and routed netlist | closing-5 (bench, gatesim) |
-| pixel latency | at most 3 line times + 48 cycles | 3 line times + 34 cycles on every pixel, RTL and routed netlist | closing-5 (bench, gatesim) |
-| metadata latency | exactly 4 cycles | 4 on every beat, RTL and routed netlist | closing-5 (bench, gatesim) |
+| outline | 5:1 from 52% starting utilization | 702.00 x 140.40 um core, 51.8% | closing-6 |
+| layers | signal M1 to M7, grid M8 and M9 | signals on M2 to M7; grid on M1, M2, M5, M8, M9 | closing-6 |
+| SLVT share | at most 28% of cells | 7.59% of 65,446 cells, routed | closing-6 |
+| static IR drop | within 3% a rail | 1.83% on VDD (12.8 mV), 1.72% on VSS, estimate | closing-6 |
+| power | none set | 120.6 mW at TT on the workload, 92.3 mW of it from the SRAMs' views, estimate | closing-6 |
+| LVS | clean | no open, short or port fault | closing-6 |
+| routing | clean | no marker, open or short; 635,939 um of signal wire | closing-6 |
+| DRC | no class beyond a stock block's | M4.W.5 only: 206 markers in the sample, 708 line-buffer pins on the die (open) | closing-6 |
+| slew | 0.32 ns | no pin over (worst 0.288 ns) | closing-6 |
+| global-route overflow | none | 1 track after the router's rip-up, none after the stage's repairs, so detailed routing starts from none | closing-6 |
+| bus plan | routed slack per segment | every segment meets (`doc/bus_plan.rst`); closing-6's not yet timed when this was committed | closing-5 |
+| throughput | 2 pixels a cycle | 2.000, RTL and routed netlist | closing-6 (bench, gatesim) |
+| pixel latency | at most 3 line times + 48 cycles | 3 line times + 34 cycles on every pixel, RTL and routed netlist | closing-6 (bench, gatesim) |
+| metadata latency | exactly 4 cycles | 4 on every beat, RTL and routed netlist | closing-6 (bench, gatesim) |
 | direction hysteresis | one cycle across both lanes | one register stage of multiplexers | RTL |
-| bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid | pass | all pass (lines 97.5%, branches 97.2%, mutants 100%) | closing-5 |
-| scan shift, routed netlist | every chain shifts | 8 chains of 1,350 to 1,351 flops pass | closing-5 |
-| hand-off views | checked against the layout | 21 of 21 checks pass | closing-5 |
+| bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid | pass | all pass (lines 97.5%, branches 97.2%, mutants 100%) | closing-6 |
+| scan shift, routed netlist | every chain shifts | 8 chains of 1,350 to 1,351 flops pass | closing-6 |
+| hand-off views | checked against the layout | 21 of 21 checks pass on closing-5; closing-6's were still being written when this was committed | closing-5 |
 
 ## Targets and results: 1.2 GHz grade
 
@@ -178,7 +181,8 @@ Open:
   left by the main router.
 - Release 1.1 waits for a closing run of the 1.2 GHz grade that passes or
   is open on M4.W.5 alone.
-- BASEOPEN
+- The 1.1 GHz grade's hand-off views and bus slack on closing-6 (still
+  running when this was committed); closing-5's passed 21 of 21.
 
 ## Layout
 
