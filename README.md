@@ -37,12 +37,12 @@ Neither grade is signed off.
   and are open.
 
 M4.W.5 is a limit of the kit's SRAM abstract under the forced turn of the
-line buffers: the deck found 206 markers (1.1 GHz, closing-5) and 198
+line buffers: the deck found 206 markers (1.1 GHz, closing-5 and closing-6) and 198
 (1.2 GHz) in its sample of 213 of the die's 1,065 windows, all at
 line-buffer pins, from 708 line-buffer pins on the die whose only legal
 entry is narrower than the rule (`runs/sram_pin_access.rst`); no bank pin
 has a marker, and no other judged rule. Console lines:
-`runs/signoff_closing5.txt`, `runs/signoff_closing_fast1.txt`; figures
+`runs/signoff_closing6.txt`, `runs/signoff_closing_fast1.txt`, `runs/signoff_closing5.txt`; figures
 written by the sign-off command: `runs/signoff.csv`.
 
 Closing-5 follows four closing runs, each ended by one cause that the next
