@@ -27,7 +27,8 @@ wire), IR 1.83% on VDD and 1.72% on VSS, power 120.6 mW at TT (estimates),
 65,446 cells, 7.59% SLVT. Own checks: scan shift 8 chains PASS, Vt share
 PASS, four-state PASS, floorplan check 63 of 63; the hand-off views and the
 bus slack were still running when this record was written. Console lines:
-``signoff_closing6.txt``; figures in ``signoff.csv`` (rows ``jialing_hdr``).
+``signoff_closing6.txt``; figures in ``signoff.csv`` (rows ``jialing_hdr``). The README's
+layout picture (``layout_routed.png``) is closing-6's final layout.
 
 Closing-5
 ---------
@@ -225,7 +226,7 @@ Closing-2's full sign-off ended at 16:08 with this verdict (console lines in
     not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Its routing check passed 5 of 5 in the full run as well. The routed layout
-picture in the README (``layout_routed.png``) is closing-2's. Our own checks on
+picture in the README (``layout_routed.png``) was closing-2's then; it is now closing-6's. Our own checks on
 closing-2 all passed: scan shift (8 chains, 48 s), Vt share (SLVT 7,419 of
 65,456 cells, 11.3%), four-state simulation, the floorplan check (63 of 63)
 and the hand-off check (21 of 21); the bus slack ran.

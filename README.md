@@ -12,7 +12,9 @@ the response table in eight more, on a strip five times as long as it is
 tall. The same RTL, floorplan and memories make a 1.2 GHz speed grade
 (`make ... GRADE=fast`, level `jialing_hdr_fast`).
 
-![Routed layout of closing-5, N = 7: line-buffer macros in three rows along the south edge, response banks upright along the north edge east of the centre](runs/layout_routed.png)
+![Routed layout of closing-6, the 1.1 GHz grade, N = 7: line-buffer macros in three rows along the south edge, response banks upright along the north edge east of the centre](runs/layout_routed.png)
+
+![Routed layout of closing-fast-1, the 1.2 GHz grade, on the same floorplan](runs/layout_routed_fast.png)
 
 ## Status
 
@@ -34,7 +36,8 @@ Neither grade is signed off.
   line-buffer write nets that the SRAM pin pass routed over 148 and 176 um
   of M2, routing fails on one V6 cut-spacing marker, and drc is open on
   the same M4.W.5 row as the 1.1 GHz grade. Both failures are the flow's
-  and are open.
+  and are open; after the run they were listed in `signoff/pending` with
+  their figures and causes, so the next run shows them as open rows.
 
 M4.W.5 is a limit of the kit's SRAM abstract under the forced turn of the
 line buffers: the deck found 206 markers (1.1 GHz, closing-5 and closing-6) and 198
