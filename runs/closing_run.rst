@@ -25,8 +25,11 @@ Electrical passes 13 of 13 (worst slew 288.2 ps at SS), clocks 13 of 13
 (port skew 38.7 ps against 45.5), routing 5 of 5 (635,939 um of signal
 wire), IR 1.83% on VDD and 1.72% on VSS, power 120.6 mW at TT (estimates),
 65,446 cells, 7.59% SLVT. Own checks: scan shift 8 chains PASS, Vt share
-PASS, four-state PASS, floorplan check 63 of 63; the hand-off views and the
-bus slack were still running when this record was written. Console lines:
+PASS, four-state PASS, floorplan check 63 of 63, hand-off views 21 of 21,
+bus slack every segment meets (30 segments; tightest setup +115.6 ps on the
+line-buffer address from the west station to the macros, tightest hold
++15.6 ps on the pixel output's port register to the east pins). The run's
+``make signoff`` ended with exit status 0 at 06:12 UTC. Console lines:
 ``signoff_closing6.txt``; figures in ``signoff.csv`` (rows ``jialing_hdr``). The README's
 layout picture (``layout_routed.png``) is closing-6's final layout.
 

@@ -25,8 +25,8 @@ Neither grade is signed off.
   ccee4e9, whose flow both grades share (`runs/closing_run.rst`): 27 checks
   pass, and drc is open on the M4.W.5 row of `signoff/pending`. Setup
   +36.8 ps at SS, hold +10.0 ps at FF (release 1.0's closing-5: +37.3 and
-  +7.5 ps), now at the flow's 10 ps hold target. Its hand-off views and bus
-  slack were still being made when this was committed.
+  +7.5 ps), now at the flow's 10 ps hold target. Its hand-off views pass
+  21 of 21 checks and every bus segment meets.
 - **1.2 GHz grade (`jialing_hdr_fast`): SIGNOFF FAIL on closing-fast-1.**
   Closing-fast-1 is `make signoff GRADE=fast` from a clean clone of commit
   ccee4e9 (`runs/fast_grade.rst`): 25 checks pass; timing passes in both
@@ -94,14 +94,14 @@ on the typical-only macro views, so those figures are estimates.
 | DRC | no class beyond a stock block's | M4.W.5 only: 206 markers in the sample, 708 line-buffer pins on the die (open) | closing-6 |
 | slew | 0.32 ns | no pin over (worst 0.288 ns) | closing-6 |
 | global-route overflow | none | 1 track after the router's rip-up, none after the stage's repairs, so detailed routing starts from none | closing-6 |
-| bus plan | routed slack per segment | every segment meets (`doc/bus_plan.rst`); closing-6's not yet timed when this was committed | closing-5 |
+| bus plan | routed slack per segment | every segment meets (30 segments, `doc/bus_plan.rst`); tightest setup +115.6 ps (line-buffer address, west station to macros), tightest hold +15.6 ps (pixel output, port register to east pins) | closing-6 |
 | throughput | 2 pixels a cycle | 2.000, RTL and routed netlist | closing-6 (bench, gatesim) |
 | pixel latency | at most 3 line times + 48 cycles | 3 line times + 34 cycles on every pixel, RTL and routed netlist | closing-6 (bench, gatesim) |
 | metadata latency | exactly 4 cycles | 4 on every beat, RTL and routed netlist | closing-6 (bench, gatesim) |
 | direction hysteresis | one cycle across both lanes | one register stage of multiplexers | RTL |
 | bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid | pass | all pass (lines 97.5%, branches 97.2%, mutants 100%) | closing-6 |
 | scan shift, routed netlist | every chain shifts | 8 chains of 1,350 to 1,351 flops pass | closing-6 |
-| hand-off views | checked against the layout | 21 of 21 checks pass on closing-5; closing-6's were still being written when this was committed | closing-5 |
+| hand-off views | checked against the layout | 21 of 21 checks pass | closing-6 |
 
 ## Targets and results: 1.2 GHz grade
 
@@ -184,8 +184,6 @@ Open:
   left by the main router.
 - Release 1.1 waits for a closing run of the 1.2 GHz grade that passes or
   is open on M4.W.5 alone.
-- The 1.1 GHz grade's hand-off views and bus slack on closing-6 (still
-  running when this was committed); closing-5's passed 21 of 21.
 
 ## Layout
 
