@@ -225,3 +225,21 @@ port_timing: $(FINAL_DEF) $(HANDOFF_NAME)_func.sdc $(HANDOFF_NAME)_shift.sdc $(H
 	for session in func_slow func_fast; do echo "$$session"; \
 	  grep '^port \(pix\|meta\|axi\|scan_in \|scan_out \|rst_n\|ctrl_rst_n\|all\)' $(PORT_TIMING_DIR)/$$session.log \
 	  || exit 1; done
+
+# SLEW AT THE SRAM PINS
+# Slew at SS at every SRAM input pin of the final layout against each macro
+# view's default limit, on the sign-off's SPEF (scripts/macro_pin_slew.tcl).
+# A report, not a check: the sign-off's electrical check judges the slew.
+# Needs make handoff first, for its session log.
+MACRO_SLEW_TABLE = $(FLOW_REPORTS)/macro_pin_slew.tsv
+
+.PHONY: macro_pin_slew
+
+macro_pin_slew: $(FINAL_DEF) $(HANDOFF_NAME)_func.sdc $(FLOW_PROJECT_DIR)/scripts/macro_pin_slew.tcl
+	MACRO_SLEW_SDC=$(HANDOFF_NAME)_func.sdc MACRO_SLEW_HANDOFF_LOG=$(HANDOFF_DIR)/logs/slow.log \
+	MACRO_SLEW_LEFS='$(FLOW_LEFS)' MACRO_SLEW_DEF=$(FINAL_DEF) MACRO_SLEW_TABLE=$(MACRO_SLEW_TABLE) \
+	MACRO_SLEW_SPEF=$(HANDOFF_SIGNOFF)/parasitics/SS.spef \
+	    openroad -threads 2 -exit -no_init -no_splash $(FLOW_PROJECT_DIR)/scripts/macro_pin_slew.tcl \
+	    > $(FLOW_REPORTS)/macro_pin_slew.log 2>&1; \
+	status=$$?; grep '^macro ' $(FLOW_REPORTS)/macro_pin_slew.log; \
+	if [ $$status -ne 0 ]; then tail -5 $(FLOW_REPORTS)/macro_pin_slew.log; exit $$status; fi

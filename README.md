@@ -184,6 +184,20 @@ Open:
   left by the main router.
 - Release 1.1 waits for a closing run of the 1.2 GHz grade that passes or
   is open on M4.W.5 alone.
+- Slew at the line-buffer SRAM inputs, both grades, outside the sign-off's
+  electrical check, which does not count these pins. On the sign-off's SS
+  extraction (`make macro_pin_slew`), 67 of the 636 line-buffer input pins
+  of closing-6 and 125 of closing-fast-1 are over the macro view's
+  `default_max_transition` of 227 ps, which is also the top of its tables'
+  slew range: worst 479.8 ps (`addr_in[9]`, slot 3, even side) and
+  531.3 ps (`wd_in[17]`, slot 2, even side). The response banks' pins stay
+  under it (worst 168.5 and 137.4 ps). The view's setup and hold tables are
+  flat, so the sign-off's timing does not move with this slew; a real
+  macro's would. The route stage's slew repair does not take the view's
+  default as a limit on these pins (closing-fast-1's global route read
+  324.1 ps at `addr_in[8]` of slot 0, odd side, and left it), and the SRAM
+  pin pass routes the address and write nets partly on M2. Not fixed: a fix
+  changes the route stage of both grades.
 
 ## Layout
 
@@ -255,4 +269,6 @@ stage's setup endpoints into classes by the units at their ends; `make
 clock_ocv` measures a stage's clock tree and the margin that the derates
 take on it; `make hold_estimate` compares the global route's hold estimate
 with the routed layout; `make port_timing` (after `make handoff`) times
-each interface on the final layout.
+each interface on the final layout; `make macro_pin_slew` (after `make
+handoff`) lists the slew at every SRAM input pin against the macro view's
+limit.
