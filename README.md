@@ -196,8 +196,11 @@ Open:
   macro's would. The route stage's slew repair does not take the view's
   default as a limit on these pins (closing-fast-1's global route read
   324.1 ps at `addr_in[8]` of slot 0, odd side, and left it), and the SRAM
-  pin pass routes the address and write nets partly on M2. Not fixed: a fix
-  changes the route stage of both grades.
+  pin pass routes the address and write nets alone. A trial with the limit
+  written into a run-time copy of the view took every line-buffer input
+  under 113.5 ps on the global route's estimate (161 buffers), not yet
+  routed (`runs/sram_pin_slew.rst`). Not fixed: a fix changes the route
+  stage of both grades.
 
 ## Layout
 
