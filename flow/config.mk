@@ -16,11 +16,17 @@ export CORNER = WC
 
 # MACROS
 # The floorplan turns every SRAM on its side, so the router reads views with
-# access at the pins (scripts/sram_view.py). Their timing views are the kit's.
+# access at the pins (scripts/sram_view.py). Their timing views are the
+# kit's with one change (scripts/sram_lib.py): each data input carries the
+# view's default_max_transition, 227 ps, as its own limit, which the kit's
+# views leave to the library default and the repairs do not take. Without
+# it closing-6 left 67 line-buffer inputs over 227 ps (worst 479.8 ps) and
+# closing-fast-1 125 (531.3 ps) on the sign-off's extraction, beyond the
+# slew range of the views' own tables (runs/sram_pin_slew.rst).
 FLOW_MACRO_LEFS = $(FLOW_PROJECT_DIR)/build/views/fakeram7_2048x39.lef \
                   $(FLOW_PROJECT_DIR)/build/views/fakeram7_256x32.lef
-FLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
-                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+FLOW_MACRO_LIBS = $(FLOW_PROJECT_DIR)/build/views/fakeram7_2048x39.lib \
+                  $(FLOW_PROJECT_DIR)/build/views/fakeram7_256x32.lib
 export ADDITIONAL_LEFS = $(FLOW_MACRO_LEFS)
 export ADDITIONAL_LIBS = $(FLOW_MACRO_LIBS)
 

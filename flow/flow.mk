@@ -22,6 +22,7 @@ FLOW_ROUTE_THREADS = 8
 
 FLOW_VIEWS = $(FLOW_PROJECT_DIR)/build/views
 FLOW_VIEW_LEFS = $(FLOW_VIEWS)/fakeram7_2048x39.lef $(FLOW_VIEWS)/fakeram7_256x32.lef
+FLOW_VIEW_LIBS = $(FLOW_VIEWS)/fakeram7_2048x39.lib $(FLOW_VIEWS)/fakeram7_256x32.lib
 FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
             $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
             $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -171,6 +172,12 @@ $(FLOW_VIEWS)/%.lef: $(FLOW_PLATFORM)/lef/%.lef $(FLOW_PROJECT_DIR)/scripts/sram
 	python3 $(FLOW_PROJECT_DIR)/scripts/sram_view.py --lef $< --out $@.new $(SRAM_VIEW_ARGS_$*)
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Timing views with the data inputs' slew limit written out (flow/config.mk).
+$(FLOW_VIEWS)/%.lib: $(FLOW_PLATFORM)/lib/NLDM/%.lib $(FLOW_PROJECT_DIR)/scripts/sram_lib.py
+	mkdir -p $(@D)
+	python3 $(FLOW_PROJECT_DIR)/scripts/sram_lib.py --lib $< --out $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # OUTLINE
 $(FLOW_WORK)/outline.mk: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SRC)/scripts/floorplan.py $(FLOW_VIEW_LEFS)
 	python3 $(FLOW_SRC)/scripts/floorplan.py --netlist $< \
@@ -203,7 +210,7 @@ FLOW_VARIANT_CONFIG = $(patsubst $(FLOW_PROJECT_DIR)/%,$(FLOW_SRC)/%, \
 	$(wildcard $(FLOW_PROJECT_DIR)/flow/$(FLOW_VARIANT)/config.mk))
 
 $(FLOW_WORK)/floorplan.inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
-		$(FLOW_WORK)/outline.mk $(FLOW_SRC)/flow/config.mk $(FLOW_VARIANT_CONFIG) $(FLOW_VIEW_LEFS) \
+		$(FLOW_WORK)/outline.mk $(FLOW_SRC)/flow/config.mk $(FLOW_VARIANT_CONFIG) $(FLOW_VIEW_LEFS) $(FLOW_VIEW_LIBS) \
 		$(FLOW_SRC)/flow/dont_use.tcl $(FLOW_SRC)/flow/pin_order.tcl $(FLOW_SRC)/flow/scan_swap.tcl \
 		$(FLOW_SRC)/flow/floorplan.tcl $(FLOW_SRC)/flow/bus_stations.tcl $(FLOW_SRC)/flow/tapcell.tcl \
 		$(FLOW_SRC)/flow/pdn.tcl $(FLOW_SRC)/flow/pdn_pin_edges.tcl \
