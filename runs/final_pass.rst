@@ -57,7 +57,8 @@ Slew repaired again after the stock hold repair at     4d93b73
 global route
 A thin M4 obstruction just past each pin via's         17b9fd5
 keep-out while each routing pass runs, taken out
-before the routes are written (``flow/pin_keep_out.tcl``)
+before the routes are written
+(``flow/pin_keep_out.tcl``)
 Nets of more than 96 loads split at global route       713f1f3
 (the scan-enable leaves)
 =====================================================  ============================
