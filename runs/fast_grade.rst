@@ -341,3 +341,94 @@ estimate's slew on these pins was not read). The fix still to make repairs these
 their routed length (a tighter slew target on the line-buffer write nets
 during the route stage's repair, or a repeater at the far load), and it
 changes a stage that both grades share, so both grades run again.
+
+Fixes after closing-fast-1
+--------------------------
+
+Commit 550922d makes both changes in the route stage.
+
+- Far loads of the line-buffer nets (1.2 GHz grade only). When
+  ``LINE_BUFFER_SPLIT_UM`` is set, the route stage (``flow/route.tcl``),
+  after global routing and before its repairs, finds every net that reaches
+  a line-buffer SRAM pin and gives each cell load farther than that from
+  the net's driver a ``BUFx6f`` of its own beside the driver; the global
+  route of the changed nets is then mended incrementally. The SRAM pin
+  pass then no longer routes the far load's wire with the SRAM pins' wires.
+  ``flow/fast/config.mk`` sets 60 um: on closing-fast-1's global routes
+  the split takes 8 nets, with far loads 98 to 176 um from their drivers,
+  and the next load lies 48 um away. The 1.1 GHz grade keeps its layout
+  without the split: closing-6 met the limit on every pin (worst 288.2 ps)
+  with four such loads 66 to 173 um away. On closing-fast-1's global-route
+  database, the stage's repair left no slew miss on the 8 nets.
+- Router faults (both grades). ``flow/detail_route.tcl`` reads the main
+  router's own report after detailed routing. The 708 narrow pin-via
+  patches of the line-buffer pins (``RightWayOnGridOnly`` on M4, on nets
+  that the SRAM pin pass routed and the main router kept) are known; a
+  report line that it can't read stops the stage. The nets of every other
+  fault lose their wires and are routed again, in up to two rounds, each
+  checked by the router's full check; a fault left after two rounds stops
+  the stage. On closing-fast-1's routed database it found the V6
+  cut-spacing fault on ``net3304`` and cleared it in the first round
+  (8 s); the report then listed the 708 patches alone. The 1.1 GHz grade's
+  flow with this commit (base7, a clean clone of 550922d: ``make synth
+  place final``) ended with a final DEF, a placed DEF and a global-route
+  database byte for byte equal to closing-6's: no fault to reroute there,
+  and the split is off.
+
+Closing-fast-2: cut off
+-----------------------
+
+``make signoff GRADE=fast`` from a clean clone of commit 550922d with an
+empty build folder, started at 06:31 UTC on 2026-12-22. Its flow split 8
+line-buffer nets (the same far loads as on closing-fast-1's global route),
+read +23.1 ps of setup and +10.1 ps of hold at FF at global route, and its
+router's report held the 708 pin-via patches alone, so no net was rerouted.
+The ECO counted no pin over the slew limit before or after its 29 swaps
+and ended at setup +30.5 ps and hold +10.0 ps; the flow's final report read
++20.9 ps of setup and +8.8 ps of hold at FF on the place-and-route tool's
+extraction (closing-fast-1: +22.2 and +8.4 ps, signed off at +35.0 and +10.0 ps).
+The sign-off command had passed 14 checks (bench, coverage, mutants,
+gatesim, equiv, rtl, lvs, placement, crossings and grid among them) and
+left drc open on M4.W.5 by 08:12 UTC, when its console was last read;
+the machine then stopped, and its timing, electrical and routing checks
+had not reported. No verdict, so the run decides nothing beyond the flow's
+figures above. Closing-fast-3 ran the same flow again from a clean clone.
+
+Closing-fast-3: both misses closed, two stale rows
+--------------------------------------------------
+
+``make signoff GRADE=fast`` from a clean clone of commit 3f41687 (the flow
+of 550922d) with an empty build folder, on a new machine, started at 09:44
+UTC on 2026-12-22: 18 minutes to the final database, the sign-off command
+on 12 threads from 10:03 to 10:51, then our own checks. The flow's figures
+equal closing-fast-2's line for line (8 nets split, global route +23.1 ps,
+29 ECO swaps, final report +20.9 and +8.8 ps). The verdict:
+
+::
+
+    SIGNOFF FAIL jialing_hdr_fast (not signed off): 25 passed; failed: routing, electrical; open: drc;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both failures are the pending rows themselves, with nothing failing under
+them:
+
+::
+
+    fail pending/slew/*: nothing fails under the pending row jialing_hdr_fast:electrical:slew/*: remove the row
+    fail pending/rules/Lef58CutSpacingTable/V6: nothing fails under the pending row
+      jialing_hdr_fast:routing:rules/Lef58CutSpacingTable/V6: remove the row
+
+So the split of the far line-buffer loads took every pin under the slew
+limit (worst 249.8 ps at SS, ``load_slew23103/Y``, against 320 ps; closing-fast-1
+471.7 ps), and the routing check found no marker. Commit 599377f drops the
+two rows. The rest: setup +35.0 ps at SS, hold +9.8 ps at FF (under the
+flow's 10 ps margin, where the ECO had read +10.0 ps on its own
+extraction), power 133.2 mW at TT (estimate), M4.W.5 192 markers in the
+sample, 644,270 um of signal wire. Our own checks passed: scan shift on the
+routed netlist (8 chains of 1,350 to 1,351 flops), Vt share 13,925 SLVT of
+65,955 cells (21.1%), four-state, floorplan 63 of 63 and the hand-off
+views 21 of 21.
+
+The slew at the SRAM inputs, which the sign-off does not count, was then
+fixed in the flow of both grades (commit 064f60d, run record "Slew at the
+SRAM inputs"), so the grade's closing run is closing-fast-4.

@@ -15,14 +15,14 @@ report for this weakness, not a sign-off item.
 Measured
 --------
 
-========================  ==========  =============================  ==================
-run                       SRAM        input pins over 227 ps         worst (ps)
-========================  ==========  =============================  ==================
-closing-6 (1.1 GHz)       line buffer 67 of 636                      479.8, ``g_slot[3].u_even``, ``addr_in[9]``
-closing-6 (1.1 GHz)       bank        0 of 344                       168.5, ``wd_in[20]``
-closing-fast-1 (1.2 GHz)  line buffer 125 of 636                     531.3, ``g_slot[2].u_even``, ``wd_in[17]``
-closing-fast-1 (1.2 GHz)  bank        0 of 344                       137.4, ``we_in``
-========================  ==========  =============================  ==================
+========================  ===========  ======================  ===========================================
+run                       SRAM         input pins over 227 ps  worst (ps)
+========================  ===========  ======================  ===========================================
+closing-6 (1.1 GHz)       line buffer  67 of 636               479.8, ``g_slot[3].u_even``, ``addr_in[9]``
+closing-6 (1.1 GHz)       bank         0 of 344                168.5, ``wd_in[20]``
+closing-fast-1 (1.2 GHz)  line buffer  125 of 636              531.3, ``g_slot[2].u_even``, ``wd_in[17]``
+closing-fast-1 (1.2 GHz)  bank         0 of 344                137.4, ``we_in``
+========================  ===========  ======================  ===========================================
 
 The pins over are line-buffer address and write-data inputs, on nets that
 the SRAM pin pass routes alone, each with one driver for several macro
@@ -55,7 +55,53 @@ there: it was not routed, and its effect on the setup slack of the write
 and address paths (+115.6 ps on closing-6's tightest station-to-macro
 segment) and on the pin pass was not measured.
 
-Next: the flow's own run-time copy of the line-buffer view with that limit
-(made at build time, as the routing views are), with the route stage's
-repair then judged after detailed routing by ``make macro_pin_slew``. It
-changes the route stage of both grades, so both run ``make signoff`` again.
+The fix (commit 064f60d)
+------------------------
+
+``scripts/sram_lib.py`` writes, at build time, a copy of each SRAM timing
+view in which every input pin and bus that is not a clock (``we_in``,
+``ce_in``, ``addr_in``, ``wd_in``) carries ``max_transition`` equal to the
+view's own ``default_max_transition``; nothing else changes. The layout's
+stages read the copies from ``build/views/`` (``flow/config.mk``), so
+placement's repair already buffers these nets; synthesis and the sign-off
+read the kit's views. The script stops on a view without a default limit
+and on an input that already names one; both were tried on made-up
+views (the kit's view with the default deleted, and the script's own
+output read again) and it stopped on each.
+
+Trial sram-slew-2 (the fix, whole flow)
+---------------------------------------
+
+Each grade's whole flow, synthesis to the final database, in a clone of
+3f41687 with the change (``make synth place final``, 4 threads for
+placement, 8 for routing), on the same machine as closing-fast-3. The SRAM
+pin slew is timed with ``scripts/macro_pin_slew.tcl`` on OpenROAD's
+extraction of the routed layout (the ECO's parasitics) and the flow's
+final constraints, as no sign-off ran on the trial:
+
+=====================================  ===================  ===================
+figure                                 1.2 GHz              1.1 GHz
+=====================================  ===================  ===================
+placement repair: slew violations,     24, 62 in 62 nets    19, 40 in 39 nets
+buffers
+far line-buffer loads split            0 (the split's       off
+                                       guard found none)
+global route: setup, hold at FF        +19.5, +10.0 ps      +36.1, +10.1 ps
+router faults beyond the 708 patches   none                 none
+ECO: swaps, setup, hold                191, +31.1, +10.0    123, +47.3, +10.0
+flow's final report: setup, hold FF    +26.0, +9.8 ps       +44.0, +9.8 ps
+placed cells                           64,503               66,891
+line-buffer inputs over 227 ps         0 of 636, worst      0 of 636, worst
+                                       102.2 ps (wd_in)     124.8 ps (clk)
+bank inputs over 227 ps                0 of 344, worst      0 of 344, worst
+                                       87.5 ps              119.2 ps (clk)
+=====================================  ===================  ===================
+
+Without the fix, the same flows had ended with final reports of +20.9 ps
+of setup and +8.8 ps of hold at FF (closing-fast-3, 65,751 placed cells)
+and +27.6 and +10.2 ps (the 1.1 GHz grade's flow, equal to closing-6's,
+65,242 placed cells), after 29 and 27 ECO swaps. With the fix the ECO
+swaps more (191 and 123): the buffers change the hold of the write and
+address paths. The ECO's own count of pins over a limit, which now takes
+the SRAM inputs in, was 0 before and after its swaps on both grades. Both grades then ran their closing runs on the fix (closing-fast-4
+and closing-8, run records "The 1.2 GHz grade" and "Closing run").

@@ -443,3 +443,92 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - 1 track (0 after repairs)
      - deck M4.W.5 206 (sample); routing check clean; no slew miss
      - ``closing_run.rst``
+   * - closing-fast-2
+     - 550922d, 1.2 GHz grade
+     - ``make signoff GRADE=fast`` from a clean clone: routed, final
+       database; cut off in the sign-off when the machine stopped (14
+       checks passed, drc open on M4.W.5, the rest not reported)
+     - 7
+     - 65,751 placed (flow)
+     - n/a
+     - +23.1 (flow, global route); +20.9 (flow, final)
+     - 0
+     - +8.8 FF (flow, final); +10.0 (ECO)
+     - 8 tracks (2 edges over the adjusted capacity after repairs, all
+       with free tracks)
+     - router's own count 708 (narrow SRAM pin vias); no slew pin at the
+       ECO
+     - ``fast_grade.rst``
+   * - base7
+     - 550922d, 1.1 GHz grade
+     - ``make synth place final`` from a clean clone; its sign-off, queued
+       after closing-fast-2, never started
+     - 7
+     - as closing-6
+     - n/a
+     - as closing-6 (final DEF equal to closing-6's byte for byte)
+     - 0
+     - as closing-6
+     - as closing-6
+     - as closing-6
+     - ``fast_grade.rst``
+   * - closing-fast-3
+     - 3f41687 (flow of 550922d), 1.2 GHz grade
+     - ``make signoff GRADE=fast`` from a clean clone: routed, final
+       database, full sign-off (SIGNOFF FAIL on the two pending rows that
+       nothing failed under; drc open on M4.W.5), own checks, hand-off,
+       bus slack
+     - 7
+     - 65,955 at sign-off
+     - 9,412.8
+     - +35.0 (sign-off, SS)
+     - 0
+     - +9.8 FF (sign-off)
+     - as closing-fast-2
+     - deck M4.W.5 192 (sample); routing check no marker; no slew pin over
+       (worst 249.8 ps)
+     - ``fast_grade.rst``
+   * - closing-7
+     - 3f41687 (flow of 550922d), 1.1 GHz grade
+     - ``make synth place final`` from a clean clone (final DEF equal to
+       closing-6's), then ``make signoff``, stopped in the sign-off after
+       10 checks had passed, when the SRAM input fix (064f60d) replaced
+       this flow
+     - 7
+     - as closing-6
+     - n/a
+     - as closing-6
+     - 0
+     - as closing-6
+     - as closing-6
+     - not reached
+     - ``closing_run.rst``
+   * - sram-slew-2 (1.2 GHz)
+     - 3f41687 with the SRAM views' input limit (then committed as
+       064f60d)
+     - ``make synth place final GRADE=fast`` in a trial clone
+     - 7
+     - 64,503 placed (flow)
+     - n/a
+     - +19.5 (flow, global route); +26.0 (flow, final)
+     - 0
+     - +9.8 FF (flow, final); +10.0 (ECO)
+     - 12 tracks (6 edges over the adjusted capacity after repairs, all
+       with free tracks)
+     - router's own count 708; SRAM inputs worst 102.2 ps, none over
+       227 ps (OpenROAD extraction)
+     - ``sram_pin_slew.rst``
+   * - sram-slew-2 (1.1 GHz)
+     - as above
+     - ``make synth place final`` in a trial clone
+     - 7
+     - 66,891 placed (flow)
+     - n/a
+     - +36.1 (flow, global route); +44.0 (flow, final)
+     - 0
+     - +9.8 FF (flow, final); +10.0 (ECO)
+     - 16 tracks (12 edges over the adjusted capacity after repairs, all
+       with free tracks)
+     - router's own count 708; SRAM inputs worst 124.8 ps, none over
+       227 ps (OpenROAD extraction)
+     - ``sram_pin_slew.rst``
