@@ -1,6 +1,87 @@
 Closing run
 ===========
 
+Closing-8
+---------
+
+Closing-8 is ``make signoff`` from a clean clone of commit 96b2972 (the
+flow of 064f60d; the commits after it change run records only) with an
+empty build folder: the 1.1 GHz grade on the flow that release 1.1 ships
+for both grades, with the route stage's far-load split (set for the
+1.2 GHz grade only), the rerouting of router faults beyond the 708 known
+pin-via patches, and the SRAM timing views with the data inputs' slew
+limit (run record "Slew at the SRAM inputs"). Since these change stages
+that both grades share, the 1.1 GHz grade was signed off again. Its flow
+ran from 16:20 to 16:37 UTC on 2026-12-22 beside the 1.2 GHz grade's
+closing run (closing-fast-4), and its sign-off from 17:23 to 18:16 on 12
+threads, once that run had ended. The final DEF is byte for byte trial
+sram-slew-2's (1.1 GHz). Verdict:
+
+::
+
+    SIGNOFF OPEN jialing_hdr (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+drc is open on the M4.W.5 row alone (206 markers in the sample, as on
+closing-5 and closing-6); every other check passed or had nothing to
+judge. Console lines: ``signoff_closing8.txt``; figures: ``signoff.csv``
+(rows ``jialing_hdr``).
+
+=====================================  ==========================  ==========================
+figure                                 closing-8                   closing-6
+=====================================  ==========================  ==========================
+setup, func, SS / TT / FF              +47.4 / +231.1 / +285.4 ps  +36.8 / +223.3 / +286.7 ps
+hold, SS / TT / FF, both modes         +19.6 / +12.8 / +10.0 ps    +24.0 / +14.2 / +10.0 ps
+slew, worst at SS (limit 320 ps)       230.5 ps, no pin over       288 ps, no pin over
+routing check                          5 of 5, no marker           5 of 5, no marker
+clock port skew at SS (limit 45.45)    36.1 ps                     38.7 ps
+register tree skew at SS               53.6 ps                     56.7 ps
+IR drop VDD / VSS (estimate)           1.83% / 1.72%               1.83% / 1.72%
+power at TT, 1.1 GHz (estimate)        120.4 mW                    120.6 mW
+signal wire                            637,172 um                  635,939 um
+cells at sign-off                      67,095                      65,446
+cell area                              9,396.6 um2                 9,303.9 um2
+SLVT share, routed (our check)         9,059, 13.5%                7.59%
+SRAM inputs over 227 ps (SS)           0 of 980; worst 124.8 ps    67 of 636 line-buffer
+                                       (a line buffer's clock)     pins; worst 479.8 ps
+=====================================  ==========================  ==========================
+
+The worst setup path at SS lies in lane 1's merge (``fraction_long_20[1]``
+to ``u_radiance.column1_21[26]``); the worst hold, +9.999 ps at FF in
+both modes, is a scan link inside the same lane
+(``fraction_short_21[0]`` to ``u_radiance.column0_22[2]/SI``), at the
+flow's 10 ps margin. The SLVT share rose from 7.59% to 13.5% (of a 28%
+cap), with the 40 buffers that placement's repair now puts on the SRAM
+inputs and 123 ECO swaps (closing-6: 27); which stage chose the added
+SLVT cells was not traced.
+
+Our own checks on closing-8: scan shift on the routed netlist PASS (8
+chains of 1,350 to 1,351 flops, 6 lockup latches), Vt share PASS (9,059
+SLVT of 67,095 cells, at most 18,786), four-state PASS, floorplan check
+63 of 63, hand-off views 21 of 21, bus slack every segment meets
+(tightest setup +155.8 ps on the metadata west pins to the port register,
+line-buffer stations to macros +194.8 ps, tightest hold +16.9 ps on the
+metadata port register to the east pins). ``make macro_pin_slew`` on the
+sign-off's SS extraction: no SRAM input over its view's 227 ps. ``make
+port_timing`` (setup at SS, hold at FF, ps): ``pix_in`` +288.1 / +35.7,
+``meta_in`` +151.1 / +40.2, ``pix_out`` +396.1 / +43.0, ``meta_out``
++290.9 / +42.5, AXI inputs +316.9 / +11.1, AXI outputs +682.7 / +50.2,
+``scan_in`` hold in ``func`` +19.5; without the input driver, +4.7 ps of
+hold from ``axi_bready`` and +9.1 ps from ``scan_in[1]``.
+
+The routed picture in the README (``layout_routed.png``) is now
+closing-8's.
+
+Closing-7 (stopped)
+-------------------
+
+Closing-7 was ``make signoff`` from a clean clone of commit 3f41687 (the
+flow of 550922d). Its final DEF equalled closing-6's (the far-load split
+is off for this grade, and no router fault beyond the 708 patches
+occurred), with 27 ECO swaps and a final report of +27.6 ps of setup and
++10.2 ps of hold. Its sign-off was stopped after 10 checks had passed,
+when the SRAM input fix (commit 064f60d) replaced this flow; closing-8
+is its replacement.
+
 Closing-6
 ---------
 

@@ -432,3 +432,112 @@ views 21 of 21.
 The slew at the SRAM inputs, which the sign-off does not count, was then
 fixed in the flow of both grades (commit 064f60d, run record "Slew at the
 SRAM inputs"), so the grade's closing run is closing-fast-4.
+
+Closing run: closing-fast-4
+---------------------------
+
+``make signoff GRADE=fast`` from a clean clone of commit 96b2972 (the flow
+of 064f60d; the commits after it change run records only) with an empty
+build folder, started at 16:19 UTC on 2026-12-22 and ended at 17:23: 17
+minutes to the final database (the 1.1 GHz grade's flow ran beside it),
+the sign-off command on 12 threads for 45 minutes, then our own checks.
+The final DEF is byte for byte trial sram-slew-2's (run record "Slew at
+the SRAM inputs"), so the flow's figures are that trial's: placement's
+repair fixed 24 slew violations at the SRAM inputs with 62 buffers, the
+split found no far line-buffer load, global route +19.5 ps of setup and
++10.0 ps of hold at FF with 6 gcell edges over the adjusted capacity (all
+with free tracks), no router fault beyond the 708 known pin-via patches,
+191 ECO swaps (none refused by the setup guard) to +31.1 ps of setup and
++10.0 ps of hold, 64,503 placed cells. The sign-off's console lines are in
+``signoff_closing_fast4.txt`` and its figures in ``signoff.csv`` (rows
+``jialing_hdr_fast``). Its verdict:
+
+::
+
+    SIGNOFF OPEN jialing_hdr_fast (not signed off): 27 passed; open: drc;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+drc is open on the M4.W.5 row of ``signoff/pending`` alone (218 markers in
+the deck's sample of 213 of 1,065 windows, all at line-buffer pins); every
+other check passed or had nothing to judge. This is the verdict that the
+grade's closing run asks for.
+
+=====================================  ==========================  ==========================
+figure                                 closing-fast-4              closing-fast-1
+=====================================  ==========================  ==========================
+verdict                                OPEN: drc (M4.W.5)          FAIL: routing, electrical;
+                                                                   open: drc
+setup, func, SS / TT / FF              +31.7 / +170.7 / +213.8 ps  +35.0 / +184.7 / +233.0 ps
+hold, SS / TT / FF, both modes         +24.5 / +14.3 / +9.99 ps    +27.0 / +15.9 / +10.0 ps
+slew, worst at SS (limit 320 ps)       249 ps, no pin over         471.7 ps, 2 pins over
+routing check                          5 of 5, no marker           1 V6 marker
+clock port skew at SS (limit 41.65)    17.7 ps                     15.2 ps
+``clk`` insertion at SS (port mean)    261.1 ps                    275.2 ps
+IR drop VDD / VSS (estimate)           1.99% / 1.87%               2.00% / 1.89%
+power at TT, 1.2 GHz (estimate)        131.8 mW                    133.2 mW
+signal wire                            638,054 um                  643,599 um
+cell area                              9,238.5 um2                 9,411.7 um2
+M4.W.5 markers in the sample           218                         198
+SLVT share, routed (our check)         12,216 of 64,707, 18.9%     13,930 of 65,948, 21.1%
+SRAM inputs over 227 ps (SS)           0 of 980; worst 102.2 ps    125 of 636 line-buffer
+                                       (line buffer), 87.5 (bank)  pins; worst 531.3 ps
+=====================================  ==========================  ==========================
+
+The worst setup path at SS runs from the window
+(``u_front.u_window.g_row[0].cells[7][12]``) to a direction cost of lane 1
+(``line_sum_high_9[11]``), 26 cells. The worst hold at FF, +9.99 ps, is a
+scan link between two configuration registers
+(``u_control.u_registers.g_noise[0].u_long_high.value[5]`` to
+``g_noise[1]``'s ``value[4]/SI``); the ECO stage had read +10.0 ps on its
+own extraction, so the sign-off ends 0.01 ps under the flow's 10 ps
+margin, and the flow's final report read +9.8 ps. Hold passes at every
+corner in both modes. Against closing-fast-1, setup is 3.3 ps lower: the
+buffers that now drive the SRAM inputs changed the hold of the write and
+address paths, and the ECO swapped 191 cells where closing-fast-1's swapped
+35, with fewer SLVT cells in all (18.9% against 21.1%).
+
+Our own checks on closing-fast-4: scan shift on the routed netlist PASS
+(8 chains), Vt share PASS (12,216 SLVT of 64,707 cells, at most 18,117
+allowed), four-state PASS, floorplan check 63 of 63, hand-off views 21 of
+21 (after the made-up case failed as expected), bus slack every segment
+meets (tightest setup +82.0 ps on the metadata west pins to the port
+register, line-buffer stations to macros +226.2 ps, tightest hold +19.8 ps
+on the pixel output port register to the east pins). ``make
+macro_pin_slew GRADE=fast`` on the sign-off's SS extraction: no SRAM input
+over its view's 227 ps.
+
+Path classes: placement with the 1.0 flow against the closing run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make path_classes GRADE=fast PATH_CLASSES_STAGE=6_final`` with the
+sign-off's SS extraction (``PATH_CLASSES_PARASITICS`` set to its SPEF) on
+closing-fast-4's final database, against step 1's placement of grade-1
+(release 1.0's flow) and closing-fast-1's routed classes. The classes'
+own timer reads the worst endpoint at +31.1 ps, the sign-off +31.7 ps.
+
+=================================  ==================  =========================  =========================
+class                              grade-1 placed:     closing-fast-1 routed:     closing-fast-4 routed:
+                                   < 0, worst ps       < 50, worst ps             < 50, worst ps, cells
+=================================  ==================  =========================  =========================
+control to core                    35, -50.6           22, +35.1                  24, +43.8, 26
+direction costs within a lane      95, -31.3           95, +38.6                  7, +35.0, 29
+merge lane                         24, -24.0           14, +31.6                  34, +32.1, 25
+window to direction costs          6, -15.4            3, +39.4                   4, +31.1, 26
+response banks to bilinear step    1, -2.0             2, +41.7                   9, +35.3, 18
+every other class                  none within 50      none within 50             none within 50
+all                                161, -50.6          136 within 50, +31.6       78 within 50, +31.1
+=================================  ==================  =========================  =========================
+
+Every class of step 1 is closed on the routed layout, by the grade's tree,
+sizing, Vt and the route stage's margins, without an RTL change, register
+copies or a timing exception; the deepest paths (29 cells within a lane's
+direction costs, 26 from the window and from control to core) keep more
+than 30 ps.
+
+Port timing, from ``make port_timing GRADE=fast`` on closing-fast-4 (setup
+at SS, hold at FF, ps): ``pix_in`` +214.4 / +28.7, ``meta_in`` +84.3 /
++38.7, ``pix_out`` +341.1 / +41.2, ``meta_out`` +217.4 / +43.5, AXI inputs
++194.9 / +10.1, AXI outputs +523.8 / +56.6, ``scan_in`` hold in ``func``
++12.6. Without the input driver, as the timing models are written, the FF
+session reads +0.76 ps of hold from ``axi_araddr[9]`` and +3.8 ps from
+``scan_in[3]`` (closing-fast-1: +1.6 and +10.9 ps).

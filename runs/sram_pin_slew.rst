@@ -22,6 +22,10 @@ closing-6 (1.1 GHz)       line buffer  67 of 636               479.8, ``g_slot[3
 closing-6 (1.1 GHz)       bank         0 of 344                168.5, ``wd_in[20]``
 closing-fast-1 (1.2 GHz)  line buffer  125 of 636              531.3, ``g_slot[2].u_even``, ``wd_in[17]``
 closing-fast-1 (1.2 GHz)  bank         0 of 344                137.4, ``we_in``
+closing-8 (1.1 GHz)       line buffer  0 of 636                124.8, ``g_slot[2].u_odd``, ``clk``
+closing-8 (1.1 GHz)       bank         0 of 344                119.2, ``clk``
+closing-fast-4 (1.2 GHz)  line buffer  0 of 636                102.2, ``g_slot[3].u_even``, ``wd_in[10]``
+closing-fast-4 (1.2 GHz)  bank         0 of 344                87.5, ``addr_in[1]``
 ========================  ===========  ======================  ===========================================
 
 The pins over are line-buffer address and write-data inputs, on nets that
@@ -105,3 +109,8 @@ swaps more (191 and 123): the buffers change the hold of the write and
 address paths. The ECO's own count of pins over a limit, which now takes
 the SRAM inputs in, was 0 before and after its swaps on both grades. Both grades then ran their closing runs on the fix (closing-fast-4
 and closing-8, run records "The 1.2 GHz grade" and "Closing run").
+
+On the closing runs, timed as above on the sign-off's own SS extraction
+(``make macro_pin_slew``), the figures equal the trial's: no SRAM input of
+either grade is over 227 ps (closing-8 and closing-fast-4 in the table
+under Measured). Closing-6 and closing-fast-1 had 67 and 125.

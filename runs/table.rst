@@ -532,3 +532,33 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - router's own count 708; SRAM inputs worst 124.8 ps, none over
        227 ps (OpenROAD extraction)
      - ``sram_pin_slew.rst``
+   * - closing-fast-4
+     - 96b2972 (flow of 064f60d), 1.2 GHz grade
+     - ``make signoff GRADE=fast`` from a clean clone: routed, final
+       database (equal to trial sram-slew-2's), full sign-off (SIGNOFF
+       OPEN, drc open on M4.W.5 alone), own checks, hand-off, bus slack
+     - 7
+     - 64,707 at sign-off
+     - 9,238.5
+     - +31.7 (sign-off, SS)
+     - 0
+     - +9.99 FF (sign-off)
+     - as sram-slew-2 (1.2 GHz)
+     - deck M4.W.5 218 (sample); routing check no marker; no slew pin
+       over (worst 249 ps); SRAM inputs worst 102.2 ps
+     - ``fast_grade.rst``
+   * - closing-8
+     - 96b2972 (flow of 064f60d), 1.1 GHz grade
+     - ``make signoff`` from a clean clone: routed, final database (equal
+       to trial sram-slew-2's), full sign-off (SIGNOFF OPEN, drc open on
+       M4.W.5 alone), own checks, hand-off, bus slack
+     - 7
+     - 67,095 at sign-off
+     - 9,396.6
+     - +47.4 (sign-off, SS)
+     - 0
+     - +10.0 FF (sign-off)
+     - as sram-slew-2 (1.1 GHz)
+     - deck M4.W.5 206 (sample); routing check no marker; no slew pin
+       over (worst 230.5 ps); SRAM inputs worst 124.8 ps
+     - ``closing_run.rst``
