@@ -12,8 +12,10 @@ is ``make signoff`` from a clean checkout of commit 0e58c0b (RTL frozen at
 afb3ec9) with an empty build folder: the whole layout, the full sign-off in
 both modes at SS, TT and FF, our own checks and the hand-off views.
 Closing-2 (commit 9be3878) figures stay only where a comparison helps,
-marked as closing-2's. Figures that rest on the SRAMs' typical-only timing
-and power views are estimates.
+marked as closing-2's. Release 1.1's closing runs, closing-8 (1.1 GHz) and
+closing-fast-4 (1.2 GHz), are given in the sections "The 1.1 GHz grade in
+release 1.1" and "The 1.2 GHz grade". Figures that rest on the SRAMs'
+typical-only timing and power views are estimates.
 
 Closing-5 is not signed off. Its sign-off verdict is SIGNOFF OPEN: drc is
 open on rule M4.W.5 at the line-buffer SRAM pins, the one row of
@@ -505,6 +507,42 @@ frame start, and new settings take effect at the first frame start after
 UPDATE.request is set. After a core reset alone, set UPDATE.request again to
 resume.
 
+The 1.1 GHz grade in release 1.1
+--------------------------------
+
+Release 1.1 rebuilds the 1.1 GHz grade on the flow that both grades share
+(the route stage's hold margin at the line buffers, the rerouting of
+router faults, the SRAM views' input slew limit in the layout's repairs).
+Its closing run is closing-8 (``make signoff`` from a clean clone of
+commit 96b2972). The figures above this section are release 1.0's
+(closing-5); where closing-8's differ, they are these. The pin order,
+ports, outline, supply pins, scan chains, latencies and software are
+unchanged.
+
+===============================  ===================  ===================  ================================
+figure                           closing-8            closing-5            source
+===============================  ===================  ===================  ================================
+``clk`` insertion, SS/TT/FF      358.0/264.6/212.1    350.5/259.9/208.6    sign-off clocks (port-register
+                                                                           mean), ps
+``ctrl_clk`` insertion           374.1/270.9/211.4    367.5/267.2/209.1    as above, ps
+``clk`` port skew, SS/TT/FF      36.1/22.5/14.5       39.4/26.6/18.9       sign-off clocks, ps (limit 45.45)
+``ctrl_clk`` port skew           12.2/8.8/6.8         11.3/7.9/6.8         sign-off clocks, ps
+setup, worst, SS                 +47.4 ps             +37.3 ps             sign-off slack
+hold, worst, FF                  +10.0 ps             +7.5 ps              sign-off slack
+power at TT (estimate)           120.4 mW             120.4 mW             sign-off power
+static drop VDD / VSS            1.83% / 1.72%        1.83% / 1.72%        sign-off ir (estimate)
+===============================  ===================  ===================  ================================
+
+Port timing on closing-8 (``make port_timing``; setup at SS, hold at FF):
+``pix_in_*`` +288.1 / +35.7 ps, ``meta_in_*`` +151.1 / +40.2 ps,
+``pix_out_*`` +396.1 / +43.0 ps, ``meta_out_*`` +290.9 / +42.5 ps, AXI
+inputs +316.9 / +11.1 ps, AXI outputs and ``irq`` +682.7 / +50.2 ps, and
+``scan_in`` hold in the functional mode +19.5 ps. Without the input
+driver, as the timing models are written, the FF session reports +4.7 ps
+of hold from ``axi_bready`` and +9.1 ps from ``scan_in[1]``. The chip
+balances its tree to closing-8's insertion delays when it takes release
+1.1's views of this grade.
+
 The 1.2 GHz grade
 -----------------
 
@@ -513,59 +551,66 @@ The 1.2 GHz grade (level ``jialing_hdr_fast``) is the same block with
 order, outline, floorplan, SRAM placement, supply pins and port budgets in
 ps. ``make handoff GRADE=fast`` writes its views into
 ``build/handoff_fast/`` (same names and kinds as above), and our view check
-passed 21 of 21 on closing-fast-1's. Its clock tree is built of SLVT
-buffers, and its clock gates are ``ICGx5_ASAP7_75t_L``. Closing-fast-1 is
-not signed off (see Sign-off state and open items), so its figures below
-describe a layout that is not yet the one to integrate. Paths through the
+passed 21 of 21 on closing-fast-4's. Its clock tree is built of SLVT
+buffers, and its clock gates are ``ICGx5_ASAP7_75t_L``. Its closing run is
+closing-fast-4 (``make signoff GRADE=fast`` from a clean clone of commit
+96b2972), which is not signed off: like the 1.1 GHz grade it is open on
+M4.W.5 alone (see Sign-off state and open items). Paths through the
 SRAMs, power and drop rest on the SRAMs' typical-only views and are
 estimates.
 
 =============================  ========  ========  ========  ================================
 figure                         SS        TT        FF        run
 =============================  ========  ========  ========  ================================
-``clk`` insertion delay        275.2 ps  211.6 ps  177.8 ps  closing-fast-1, sign-off clocks
-``ctrl_clk`` insertion delay   287.4 ps  212.3 ps  169.2 ps  closing-fast-1, sign-off clocks
-``clk`` port skew              15.2 ps   8.7 ps    6.5 ps    closing-fast-1, sign-off clocks
-``ctrl_clk`` port skew         2.2 ps    2.2 ps    2.3 ps    closing-fast-1, sign-off clocks
+``clk`` insertion delay        261.1 ps  200.1 ps  167.4 ps  closing-fast-4, sign-off clocks
+``ctrl_clk`` insertion delay   273.8 ps  201.5 ps  160.2 ps  closing-fast-4, sign-off clocks
+``clk`` port skew              17.7 ps   13.6 ps   11.3 ps   closing-fast-4, sign-off clocks
+``ctrl_clk`` port skew         7.3 ps    5.2 ps    4.0 ps    closing-fast-4, sign-off clocks
 =============================  ========  ========  ========  ================================
 
-The sign-off bounds the port skew at 41.65 ps for ``clk`` and 83.3 ps for
-``ctrl_clk`` at this grade. The chip balances its tree to these insertion
-delays, which are not the 1.1 GHz grade's.
+The insertion delays are the mean clock arrival at the port registers, as
+the sign-off's clocks check gives it. The sign-off bounds the port skew at
+41.65 ps for ``clk`` and 83.3 ps for ``ctrl_clk`` at this grade. The chip
+balances its tree to these insertion delays, which are not the 1.1 GHz
+grade's.
 
-Port timing, from ``make port_timing GRADE=fast`` on closing-fast-1 (the
+Port timing, from ``make port_timing GRADE=fast`` on closing-fast-4 (the
 sessions of Port timing above; setup at SS, hold at FF). Its worst setup
-path, +35.04 ps inside the merge lane, equals the sign-off's:
+path, +31.69 ps from the window to a direction cost of lane 1, equals the
+sign-off's:
 
 =========================  ========  ==========  ==========  ==========
 interface                  clock     budget      setup       hold
 =========================  ========  ==========  ==========  ==========
-``pix_in_*`` (west)        clk       320 ps in   +255.0 ps   +25.5 ps
-``meta_in_*`` (west)       clk       450 ps in   +120.5 ps   +23.6 ps
-``pix_out_*`` (east)       clk       320 ps out  +343.5 ps   +36.9 ps
-``meta_out_*`` (east)      clk       450 ps out  +218.2 ps   +40.5 ps
-AXI inputs (north)         ctrl_clk  900 ps in   +233.8 ps   +10.1 ps
-AXI outputs and ``irq``    ctrl_clk  900 ps out  +527.2 ps   +49.1 ps
+``pix_in_*`` (west)        clk       320 ps in   +214.4 ps   +28.7 ps
+``meta_in_*`` (west)       clk       450 ps in   +84.3 ps    +38.7 ps
+``pix_out_*`` (east)       clk       320 ps out  +341.1 ps   +41.2 ps
+``meta_out_*`` (east)      clk       450 ps out  +217.4 ps   +43.5 ps
+AXI inputs (north)         ctrl_clk  900 ps in   +194.9 ps   +10.1 ps
+AXI outputs and ``irq``    ctrl_clk  900 ps out  +523.8 ps   +56.6 ps
 (north)
-``scan_in`` (north)        clk       shift       not timed   +20.5 ps
+``scan_in`` (north)        clk       shift       not timed   +12.6 ps
 =========================  ========  ==========  ==========  ==========
 
-The tightest functional input hold, +10.1 ps on ``axi_wdata[17]`` at FF,
+The tightest functional input hold, +10.1 ps on ``axi_wdata[19]`` at FF,
 leaves the chip's AXI fabric as little room as at the 1.1 GHz grade. The
-reset bounds of one period left 808.1 ps on ``rst_n`` and 782.6 ps on
+reset bounds of one period left 780.4 ps on ``rst_n`` and 772.1 ps on
 ``ctrl_rst_n`` at SS. Without the input driver, as the timing models are
-written, the FF session reports +1.6 ps of hold from ``axi_wdata[17]``
-and +10.9 ps from ``scan_in[1]``, so the chip's AXI write data must not
-arrive earlier than its constraints' driver would make it.
+written, the FF session reports +0.76 ps of hold from ``axi_araddr[9]``
+and +3.8 ps from ``scan_in[3]``, so the chip's AXI read address and scan
+inputs must not arrive earlier than its constraints' driver would make
+them.
 
 Power and drop at full rate (one 8,192 x 8 frame, two pixels a cycle at
 1.2 GHz, the SRAMs' analysis figures of 2.19 and 0.88 mW), from the
-sign-off on closing-fast-1: 133.2 mW at TT (estimate), 100.7 mW of it from
-the SRAMs' views and 2.8 mW of leakage; static drop 2.004% on VDD
-(14.0 mV, at lane 0's bank 2) and 1.886% on VSS (13.2 mV, at lane 1's bank
-0), both estimates, which leaves 1.00% on VDD and 1.11% on VSS of the 3%
-budget for the chip's own drop. Fixed latencies in cycles, throughput,
-scan chains and software are those of the 1.1 GHz grade (closing-fast-1's
+sign-off on closing-fast-4: 131.8 mW at TT (estimate), 100.7 mW of it from
+the SRAMs' views and 2.8 mW of leakage; static drop 1.989% on VDD
+(13.9 mV, at lane 0's bank 2) and 1.875% on VSS (13.1 mV, at lane 1's bank
+0), both estimates, which leaves 1.01% on VDD and 1.13% on VSS of the 3%
+budget for the chip's own drop. No SRAM input is over its view's 227 ps
+slew on the sign-off's SS extraction (worst 102.2 ps, ``make
+macro_pin_slew GRADE=fast``). Fixed latencies in cycles, throughput, scan
+chains and software are those of the 1.1 GHz grade (closing-fast-4's
 bench on the RTL and the routed netlist recorded 3 line periods plus 34
 cycles, 4 cycles of metadata latency and 2.000 pixels a cycle; its 8
 chains shifted on the routed netlist).
@@ -585,19 +630,19 @@ kit has no antenna rules). drc is open on the one row of
 ``signoff/pending``, so the verdict is OPEN and not FAIL. The hand-off check
 on closing-5's views passed 21 of 21.
 
-The 1.2 GHz grade's closing-fast-1 is not signed off either; its sign-off
-ended with:
+Release 1.1's closing runs are not signed off either. Closing-8 (the
+1.1 GHz grade) and closing-fast-4 (the 1.2 GHz grade) ended with:
 
 ::
 
-    SIGNOFF FAIL jialing_hdr_fast (not signed off): 25 passed; failed: routing, electrical; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN jialing_hdr (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN jialing_hdr_fast (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its timing passed in both modes at every corner. Electrical failed on 2
-pins over the 320 ps slew limit at SS (``hold10956/A`` at 471.7 ps and
-``hold10949/A`` at 351.3 ps, both far loads of line-buffer write nets that
-the SRAM pin pass routed over long runs of M2), routing on one V6
-cut-spacing marker on a metadata-pipe net, and drc is open on the same
-M4.W.5 row (198 markers in its sample). The items below are closing-5's.
+Timing, electrical and routing passed on both, in both modes at every
+corner; drc is open on the same M4.W.5 row (206 and 218 markers in their
+samples). The hold at FF of closing-fast-4, +9.99 ps on a scan link
+between two configuration registers, passes the check and lies 0.01 ps
+under the flow's 10 ps target. The items below are closing-5's.
 
 * **Scan enable slew, fixed.** Closing-2's electrical check failed at SS in
   both modes on 11 pins of one net of the ``scan_en`` buffer tree, up to

@@ -4,25 +4,115 @@ Jialing-HDR release notes
 Releases are named by their commit; a tag is not part of the history that
 the repository delivers.
 
-Release 1.1 (not made)
-----------------------
+Release 1.1
+-----------
 
-Release 1.1 is to add a 1.2 GHz speed grade of the same block (level
-``jialing_hdr_fast``, built with ``make signoff GRADE=fast``): release
-1.0's RTL, floorplan, outline, SRAM placement, pin order, bus stations and
-power grid, with ``clk`` at 833 ps and ``ctrl_clk`` at 1,666 ps. It is not
-made: its first closing run, closing-fast-1 (``make signoff GRADE=fast``
-from a clean clone of commit ccee4e9), ended SIGNOFF FAIL, with electrical
-failing on 2 pins over the slew limit and routing on one marker, beside the
-open M4.W.5 row (run record "The 1.2 GHz grade", section Closing run:
-closing-fast-1). Its timing passed in both modes at every corner (setup
-+35.0 ps at SS, hold +10.0 ps at FF). The release waits for a closing run
-of that grade whose only open row is M4.W.5. The 1.1 GHz grade's ``make
-signoff`` on the same flow, closing-6 (commit ccee4e9), ended SIGNOFF OPEN
-with drc open on M4.W.5 alone, setup +36.8 ps and hold +10.0 ps at FF (run
-record "Closing run", section Closing-6); the fix of the 1.2 GHz grade's
-slew fault changes a stage that both grades share, so the 1.1 GHz grade
-runs again with it.
+Release 1.1 adds a 1.2 GHz speed grade of the same block (level
+``jialing_hdr_fast``): release 1.0's RTL (frozen at afb3ec9,
+NUM_DIRECTIONS = 7), floorplan, outline, SRAM placement, pin order, bus
+stations and power grid, with ``clk`` at 833 ps and ``ctrl_clk`` at
+1,666 ps. The 1.1 GHz grade stays the default build and is rebuilt and
+signed off again on the flow that both grades now share. Release 1.1 is
+the commit whose subject begins "Release 1.1". Its layouts are those of
+closing-8 (1.1 GHz) and closing-fast-4 (1.2 GHz), both ``make signoff``
+runs from clean clones of commit 96b2972, whose build files are those of
+the flow commit 064f60d; the commits after it change documents and run
+records only. Neither grade is signed off, because drc stays open on the
+M4.W.5 row on both.
+
+What changed
+~~~~~~~~~~~~
+
+* The 1.2 GHz grade's locked limits and configuration
+  (``signoff/jialing_hdr_fast.toml``), its design file and period file,
+  and its build beside the 1.1 GHz grade's: ``GRADE=fast`` selects it
+  (commits 0b0d95f, 7c55729, d74363a). One set of constraints serves both
+  grades, with the period taken from each grade's period file.
+* The 1.2 GHz grade's clock tree: SLVT buffers from ``BUFx4`` up and
+  ``ICGx5`` gates (0c786cb).
+* Both grades: 44 ps more hold margin at the line buffers' clock pins in
+  the route stage's repair, where the global-route estimate reads the
+  SRAM write inputs' hold too high (03d2d78); a setup guard on every Vt
+  swap of the ECO's hold fix (85c3e37).
+* The route stage splits far loads off the line-buffer nets (set for the
+  1.2 GHz grade only), and the detailed routing stage reroutes any router
+  fault beyond the 708 known pin-via patches (550922d, both grades).
+* The SRAM timing views that the layout's stages read carry the views' own
+  227 ps slew limit on every data input, so the repairs buffer the SRAM
+  address and write nets (064f60d, both grades; synthesis and the
+  sign-off read the kit's views).
+* ``signoff/pending`` holds the M4.W.5 row of each grade and nothing else.
+* New reports: ``make path_classes``, ``clock_ocv``, ``hold_estimate``,
+  ``grt``, ``port_timing`` and ``macro_pin_slew``.
+
+How each grade is built
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of the release commit:
+
+* 1.1 GHz: ``make signoff`` (layout in ``build/flow``, sign-off in
+  ``build/signoff/jialing_hdr``, views in ``build/handoff``), or ``make
+  handoff`` after ``make final``.
+* 1.2 GHz: ``make signoff GRADE=fast`` (``build/flow_fast``,
+  ``build/signoff/jialing_hdr_fast``, ``build/handoff_fast``), or ``make
+  handoff GRADE=fast``.
+
+Both use the sign-off command line of release 1.0 with each grade's
+configuration (``signoff run signoff/jialing_hdr_fast.toml --record -j 12
+--out build/signoff/jialing_hdr_fast`` for the 1.2 GHz grade).
+
+Verdicts and open rows
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    SIGNOFF OPEN jialing_hdr (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN jialing_hdr_fast (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==============================  ==============================  ==============================
+figure                          closing-8 (1.1 GHz)             closing-fast-4 (1.2 GHz)
+==============================  ==============================  ==============================
+verdict                         OPEN: drc on M4.W.5             OPEN: drc on M4.W.5
+setup, func, SS                 +47.4 ps                        +31.7 ps
+hold, worst corner (FF)         +10.0 ps                        +9.99 ps
+slew, SS (limit 320 ps)         passed, worst 230.5 ps          passed, worst 249 ps
+routing check                   5 of 5, no marker               5 of 5, no marker
+DRC, M4.W.5 markers (sample)    206 (open)                      218 (open)
+LVS                             no open, short or port fault    no open, short or port fault
+clock port skew, SS             36.1 ps (limit 45.45)           17.7 ps (limit 41.65)
+static drop VDD / VSS           1.83% / 1.72% (estimate)        1.99% / 1.87% (estimate)
+power at full rate, TT          120.4 mW (estimate)             131.8 mW (estimate)
+SLVT share                      13.5%                           18.9%
+hand-off check                  21 of 21                        21 of 21
+==============================  ==============================  ==============================
+
+The one open row of each grade is M4.W.5 at the line-buffer SRAM pins,
+with the cause and the two ways to mend it that release 1.0 gives below
+(and "Integration notes", section Sign-off state and open items). Records:
+run records "Closing run" (closing-8) and "The 1.2 GHz grade" (closing-fast-4,
+with the path classes of the grade against the closing run).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* ``make signoff`` was not run on the release commit itself; the files
+  that the build and the sign-off read are those of 96b2972, from which
+  both closing runs were built.
+* No release run (``signoff run --release``) was made on release 1.1's
+  layouts: it allows no open row, so it fails on M4.W.5 as release 1.0's
+  did.
+* The sign-off's DRC runs on a sample of 213 of the die's 1,065 windows
+  and does not judge the rules that the kit's stock blocks break too.
+* There is no LVS deck for ASAP7; the sign-off traced metal and vias to
+  the cells' pins. The kit has no antenna rules.
+* The SRAMs have typical timing and power views only: every SRAM path,
+  the power and the drop are estimates.
+* Equivalence with the RTL is not a full proof (866 of 33,649 compare
+  points rest on 20,000 random cycles), with ``scan_en`` held at 0.
+* The timing models cover the functional mode only, and no timing inside
+  a chip was run.
+* The 1.2 GHz grade's tree with fewer levels below the clock gates, and
+  an own trunk along the strip, were not tried.
 
 Release 1.0
 -----------

@@ -12,40 +12,40 @@ the response table in eight more, on a strip five times as long as it is
 tall. The same RTL, floorplan and memories make a 1.2 GHz speed grade
 (`make ... GRADE=fast`, level `jialing_hdr_fast`).
 
-![Routed layout of closing-6, the 1.1 GHz grade, N = 7: line-buffer macros in three rows along the south edge, response banks upright along the north edge east of the centre](runs/layout_routed.png)
+![Routed layout of closing-8, the 1.1 GHz grade, N = 7: line-buffer macros in three rows along the south edge, response banks upright along the north edge east of the centre](runs/layout_routed.png)
 
-![Routed layout of closing-fast-1, the 1.2 GHz grade, on the same floorplan](runs/layout_routed_fast.png)
+![Routed layout of closing-fast-4, the 1.2 GHz grade, on the same floorplan](runs/layout_routed_fast.png)
 
 ## Status
 
-Neither grade is signed off.
+Neither grade is signed off: both end SIGNOFF OPEN, with drc open on the
+M4.W.5 row of `signoff/pending` alone, which is the verdict that the
+specification's closing runs ask for. Release 1.1 (below) carries both.
 
-- **1.1 GHz grade (`jialing_hdr`): SIGNOFF OPEN on closing-6, drc open on
-  M4.W.5 alone.** Closing-6 is `make signoff` from a clean clone of commit
-  ccee4e9, whose flow both grades share (`runs/closing_run.rst`): 27 checks
-  pass, and drc is open on the M4.W.5 row of `signoff/pending`. Setup
-  +36.8 ps at SS, hold +10.0 ps at FF (release 1.0's closing-5: +37.3 and
-  +7.5 ps), now at the flow's 10 ps hold target. Its hand-off views pass
-  21 of 21 checks and every bus segment meets.
-- **1.2 GHz grade (`jialing_hdr_fast`): SIGNOFF FAIL on closing-fast-1.**
-  Closing-fast-1 is `make signoff GRADE=fast` from a clean clone of commit
-  ccee4e9 (`runs/fast_grade.rst`): 25 checks pass; timing passes in both
-  modes at every corner (setup +35.0 ps at SS, hold +10.0 ps at FF), and
-  clocks, IR drop, power and LVS pass. Electrical fails on 2 pins over the
-  slew limit (471.7 and 351.3 ps against 320) at the far loads of two
-  line-buffer write nets that the SRAM pin pass routed over 148 and 176 um
-  of M2, routing fails on one V6 cut-spacing marker, and drc is open on
-  the same M4.W.5 row as the 1.1 GHz grade. Both failures are the flow's
-  and are open; after the run they were listed in `signoff/pending` with
-  their figures and causes, so the next run shows them as open rows.
+- **1.1 GHz grade (`jialing_hdr`): SIGNOFF OPEN on closing-8, drc open on
+  M4.W.5 alone.** Closing-8 is `make signoff` from a clean clone of commit
+  96b2972, whose flow (commit 064f60d) both grades share
+  (`runs/closing_run.rst`): 27 checks pass. Setup +47.4 ps at SS, hold
+  +10.0 ps at FF, at the flow's 10 ps hold margin (release 1.0's
+  closing-5: +37.3 and +7.5 ps). Its hand-off views pass 21 of 21 checks,
+  every bus segment meets, and no SRAM input is over its view's 227 ps.
+- **1.2 GHz grade (`jialing_hdr_fast`): SIGNOFF OPEN on closing-fast-4,
+  drc open on M4.W.5 alone.** Closing-fast-4 is `make signoff GRADE=fast`
+  from a clean clone of the same commit (`runs/fast_grade.rst`): 27 checks
+  pass. Setup +31.7 ps at SS, hold +9.99 ps at FF (0.01 ps under the
+  flow's 10 ps margin; the check asks for 0). The slew and routing misses
+  of its first closing run (closing-fast-1) are gone, and no row but
+  M4.W.5 is pending.
 
 M4.W.5 is a limit of the kit's SRAM abstract under the forced turn of the
-line buffers: the deck found 206 markers (1.1 GHz, closing-5 and closing-6) and 198
-(1.2 GHz) in its sample of 213 of the die's 1,065 windows, all at
-line-buffer pins, from 708 line-buffer pins on the die whose only legal
-entry is narrower than the rule (`runs/sram_pin_access.rst`); no bank pin
-has a marker, and no other judged rule. Console lines:
-`runs/signoff_closing6.txt`, `runs/signoff_closing_fast1.txt`, `runs/signoff_closing5.txt`; figures
+line buffers: the deck found 206 markers (1.1 GHz, closing-5, closing-6
+and closing-8) and 218 (1.2 GHz, closing-fast-4) in its sample of 213 of
+the die's 1,065 windows, all at line-buffer pins, from 708 line-buffer pins
+on the die whose only legal entry is narrower than the rule
+(`runs/sram_pin_access.rst`); no bank pin has a marker, and no other
+judged rule. Console lines: `runs/signoff_closing8.txt`,
+`runs/signoff_closing_fast4.txt` (earlier runs: `runs/signoff_closing6.txt`,
+`runs/signoff_closing_fast1.txt`, `runs/signoff_closing5.txt`); figures
 written by the sign-off command: `runs/signoff.csv`.
 
 Closing-5 follows four closing runs, each ended by one cause that the next
@@ -54,14 +54,18 @@ fixed in 9be3878), the slew of one scan-enable leaf that the flow's timer
 did not see (closing-2, 20f1f84), global-route overflow from the rail
 stacks' M4 patch (closing-3, stopped after global route; 59356ff), and a hold
 miss of 3.9 ps at FF on two SRAM inputs that the ECO's Vt swaps could not
-reach (closing-4, stopped in sign-off; 0e58c0b).
+reach (closing-4, stopped in sign-off; 0e58c0b). The 1.2 GHz grade's
+closing-fast-1 failed on two slew pins at far line-buffer loads and one
+router fault (fixed in 550922d), closing-fast-2 and -3 confirmed that fix,
+and the slew at the SRAM inputs, which the sign-off does not count, was
+fixed for both grades in 064f60d (`runs/sram_pin_slew.rst`).
 
 Releases are named by commit. Release 1.0 is commit b695b46, with
-closing-5's layout and views (`doc/release.rst`); its release run
-(`signoff run --release` on closing-5's layout) fails, because a release
-run accepts no open row and M4.W.5 stays open (`runs/closing_run.rst`).
-Release 1.1, which adds the 1.2 GHz grade, is not made: it waits for a
-closing run of that grade whose only open row is M4.W.5.
+closing-5's layout and views. Release 1.1 adds the 1.2 GHz grade and
+carries closing-8's and closing-fast-4's layouts; it is the commit whose
+subject begins "Release 1.1" (`doc/release.rst`). A release run
+(`signoff run --release`) cannot pass on either grade, because it accepts
+no open row and M4.W.5 stays open (`runs/closing_run.rst`).
 
 RTL freeze: the RTL is frozen at commit afb3ec9 (NUM_DIRECTIONS 7 from commit
 404e873). From here an RTL change needs a reason from a report, a review or a
@@ -72,69 +76,74 @@ floorplan section gives the derivation.
 
 ## Targets and results: 1.1 GHz grade
 
-Figures come from closing-6 (`make signoff` from a clean clone of commit
-ccee4e9, the flow of both grades) unless the last column says otherwise; `runs/table.rst` lists every run. SRAM paths, power and drop rest
-on the typical-only macro views, so those figures are estimates.
+Figures come from closing-8 (`make signoff` from a clean clone of commit
+96b2972, the flow of both grades) unless the last column says otherwise;
+`runs/table.rst` lists every run. SRAM paths, power and drop rest on the
+typical-only macro views, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | 1.1 GHz, slack >= 0 | +36.8 ps func (TT +223.3, FF +286.7), extracted | closing-6 |
-| hold at SS, TT and FF | slack >= 0 | +24.0 ps SS, +14.2 TT, +10.0 FF, both modes | closing-6 |
-| clocks | built trees, port registers near the mean arrival | clocks check passes (13 of 13); skew 56.7 ps, port skew 38.7 ps against 45.5 | closing-6 |
-| control clock | 550 MHz, clk / 2 | timed as a related clock; met | closing-6 |
-| size | about 50,000 placed cells, 20 SRAMs | 46,034 logic cells after synthesis, 65,446 at sign-off (no fill or tap); 20 SRAMs | closing-6 |
+| sign-off verdict | SIGNOFF PASS, or OPEN with M4.W.5 alone | OPEN: drc open on M4.W.5; 27 checks pass | closing-8 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | 1.1 GHz, slack >= 0 | +47.4 ps func (TT +231.1, FF +285.4), extracted | closing-8 |
+| hold at SS, TT and FF | slack >= 0 | +19.6 ps SS, +12.8 TT, +10.0 FF, both modes | closing-8 |
+| clocks | built trees, port registers near the mean arrival | clocks check passes (13 of 13); skew 53.6 ps, port skew 36.1 ps against 45.45 | closing-8 |
+| control clock | 550 MHz, clk / 2 | timed as a related clock; met | closing-8 |
+| size | about 50,000 placed cells, 20 SRAMs | 46,034 logic cells after synthesis, 67,095 at sign-off (no fill or tap); 20 SRAMs | closing-8 |
 | `NUM_DIRECTIONS` | 4 to 12, nearest 50,000 placed | 7 (N = 8 placed 54,829) | trial_size, fcd1c7b |
-| outline | 5:1 from 52% starting utilization | 702.00 x 140.40 um core, 51.8% | closing-6 |
-| layers | signal M1 to M7, grid M8 and M9 | signals on M2 to M7; grid on M1, M2, M5, M8, M9 | closing-6 |
-| SLVT share | at most 28% of cells | 7.59% of 65,446 cells, routed | closing-6 |
-| static IR drop | within 3% a rail | 1.83% on VDD (12.8 mV), 1.72% on VSS, estimate | closing-6 |
-| power | none set | 120.6 mW at TT on the workload, 92.3 mW of it from the SRAMs' views, estimate | closing-6 |
-| LVS | clean | no open, short or port fault | closing-6 |
-| routing | clean | no marker, open or short; 635,939 um of signal wire | closing-6 |
-| DRC | no class beyond a stock block's | M4.W.5 only: 206 markers in the sample, 708 line-buffer pins on the die (open) | closing-6 |
-| slew | 0.32 ns | no pin over (worst 0.288 ns) | closing-6 |
-| global-route overflow | none | 1 track after the router's rip-up, none after the stage's repairs, so detailed routing starts from none | closing-6 |
-| bus plan | routed slack per segment | every segment meets (30 segments, `doc/bus_plan.rst`); tightest setup +115.6 ps (line-buffer address, west station to macros), tightest hold +15.6 ps (pixel output, port register to east pins) | closing-6 |
-| throughput | 2 pixels a cycle | 2.000, RTL and routed netlist | closing-6 (bench, gatesim) |
-| pixel latency | at most 3 line times + 48 cycles | 3 line times + 34 cycles on every pixel, RTL and routed netlist | closing-6 (bench, gatesim) |
-| metadata latency | exactly 4 cycles | 4 on every beat, RTL and routed netlist | closing-6 (bench, gatesim) |
+| outline | 5:1 from 52% starting utilization | 702.00 x 140.40 um core; 53.8% at sign-off | closing-8 |
+| layers | signal M1 to M7, grid M8 and M9 | signals on M2 to M7; grid on M1, M2, M5, M8, M9 | closing-8 |
+| SLVT share | at most 28% of cells | 13.5% (9,059 of 67,095 cells), routed | closing-8 |
+| static IR drop | within 3% a rail | 1.83% on VDD (12.8 mV), 1.72% on VSS, estimate | closing-8 |
+| power | none set | 120.4 mW at TT on the workload, 92.4 mW of it from the SRAMs' views, estimate | closing-8 |
+| LVS | clean | no open, short or port fault | closing-8 |
+| routing | clean | no marker, open or short; 637,172 um of signal wire | closing-8 |
+| DRC | no class beyond a stock block's | M4.W.5 only: 206 markers in the sample, 708 line-buffer pins on the die (open) | closing-8 |
+| slew | 0.32 ns | no pin over (worst 0.231 ns) | closing-8 |
+| slew at the SRAM inputs | the macro views' 227 ps (not a sign-off item) | none over on 980 pins; worst 124.8 ps (`make macro_pin_slew`) | closing-8 |
+| global-route overflow | none | 16 tracks after the router's rip-up; 12 gcell edges over the adjusted capacity after the stage's repairs, all with free tracks; the router ends with no marker | closing-8 (flow, as trial sram-slew-2) |
+| bus plan | routed slack per segment | every segment meets (30 segments, `doc/bus_plan.rst`); tightest setup +155.8 ps (metadata, west pins to port register), line-buffer stations to macros +194.8 ps, tightest hold +16.9 ps (metadata, port register to east pins) | closing-8 |
+| throughput | 2 pixels a cycle | 2.000, RTL and routed netlist | closing-8 (bench, gatesim) |
+| pixel latency | at most 3 line times + 48 cycles | 3 line times + 34 cycles on every pixel, RTL and routed netlist | closing-8 (bench, gatesim) |
+| metadata latency | exactly 4 cycles | 4 on every beat, RTL and routed netlist | closing-8 (bench, gatesim) |
 | direction hysteresis | one cycle across both lanes | one register stage of multiplexers | RTL |
-| bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid | pass | all pass (lines 97.5%, branches 97.2%, mutants 100%) | closing-6 |
-| scan shift, routed netlist | every chain shifts | 8 chains of 1,350 to 1,351 flops pass | closing-6 |
-| hand-off views | checked against the layout | 21 of 21 checks pass | closing-6 |
+| bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid | pass | all pass (lines 97.5%, branches 97.2%, mutants 100%) | closing-8 |
+| scan shift, routed netlist | every chain shifts | 8 chains of 1,350 to 1,351 flops pass | closing-8 |
+| four-state netlist simulation, floorplan check | pass | pass; floorplan 63 of 63 | closing-8 |
+| hand-off views | checked against the layout | 21 of 21 checks pass | closing-8 |
 
 ## Targets and results: 1.2 GHz grade
 
-Figures come from closing-fast-1 (`make signoff GRADE=fast` from a clean
-clone of commit ccee4e9) unless the last column says otherwise; limits are
+Figures come from closing-fast-4 (`make signoff GRADE=fast` from a clean
+clone of commit 96b2972) unless the last column says otherwise; limits are
 those of the specification for this grade (`signoff/jialing_hdr_fast.limits.toml`).
 SRAM paths, power and drop rest on the typical-only macro views, so those
 figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS, or OPEN with M4.W.5 alone | FAIL: routing (1 marker) and electrical (2 slew pins) fail, drc open on M4.W.5; 25 checks pass | closing-fast-1 |
-| setup at SS, 0.63 V, 100 C, 5% OCV | 1.2 GHz (833 ps), slack >= 0 | +35.0 ps func (TT +184.7, FF +233.0), extracted | closing-fast-1 |
-| hold at SS, TT and FF | slack >= 0 | +27.0 ps SS, +15.9 TT, +10.0 FF, both modes | closing-fast-1 |
-| clocks | built trees, port registers near the mean arrival | clocks check passes (13 of 13); skew 46.3 ps, port skew 15.2 ps against 41.65; insertion 275.2 ps at SS (mean of the port registers) | closing-fast-1 |
-| control clock | 600 MHz, clk / 2 | timed as a related clock; met | closing-fast-1 |
-| size | about 50,000 placed cells, 20 SRAMs | 46,516 logic cells after synthesis, 65,948 at sign-off (no fill or tap); 20 SRAMs | closing-fast-1 |
-| RTL | release 1.0's, NUM_DIRECTIONS 7 | unchanged: no path class needed an RTL change (`runs/fast_grade.rst`) | closing-fast-1 |
-| outline | 706.32 x 144.72 um die | 102,218.6 um2, the 1.1 GHz grade's outline | closing-fast-1 |
-| SLVT share | at most 28% of cells | 21.1% of 65,948 cells (13,930 SLVT), routed; the clock tree is SLVT by design | closing-fast-1 |
-| static IR drop | within 3% a rail | 2.00% on VDD (14.0 mV), 1.89% on VSS (13.2 mV), estimate | closing-fast-1 |
-| power | none set | 133.2 mW at TT on the workload at 1.2 GHz, 100.7 mW of it from the SRAMs' views, estimate | closing-fast-1 |
-| LVS | clean | no open, short or port fault | closing-fast-1 |
-| routing | clean | 1 marker (V6 cut spacing on one net, fail); no open or short; 643,599 um of signal wire | closing-fast-1 |
-| DRC | no class beyond a stock block's | M4.W.5 only: 198 markers in the sample (open) | closing-fast-1 |
-| slew | 0.32 ns | 2 pins over at SS (worst 0.472 ns), 1 at TT and FF (fail) | closing-fast-1 |
-| global-route overflow | none | 8 tracks after the router's rip-up; 2 gcell edges over the adjusted capacity after the stage's repairs, all with free tracks | closing-fast-1 |
-| throughput, latencies | 2 pixels a cycle; 3 line times + 48; metadata 4 | 2.000; 3 line times + 34; 4, RTL and routed netlist | closing-fast-1 (bench, gatesim) |
-| bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid | pass | all pass | closing-fast-1 |
-| scan shift, routed netlist | every chain shifts | 8 chains of 1,350 to 1,351 flops pass | closing-fast-1 |
-| hand-off views | checked against the layout | 21 of 21 checks pass (`make handoff GRADE=fast`) | closing-fast-1 |
-| bus plan | routed slack per segment | every segment meets; tightest setup +119.4 ps (metadata, west pins to port register), line-buffer stations to macros +124.7 ps, tightest hold +16.2 ps | closing-fast-1 |
-| four-state netlist simulation, floorplan check | pass | pass; floorplan 63 of 63 | closing-fast-1 |
+| sign-off verdict | SIGNOFF PASS, or OPEN with M4.W.5 alone | OPEN: drc open on M4.W.5; 27 checks pass | closing-fast-4 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | 1.2 GHz (833 ps), slack >= 0 | +31.7 ps func (TT +170.7, FF +213.8), extracted | closing-fast-4 |
+| hold at SS, TT and FF | slack >= 0 | +24.5 ps SS, +14.3 TT, +9.99 FF, both modes | closing-fast-4 |
+| clocks | built trees, port registers near the mean arrival | clocks check passes (13 of 13); skew 47.1 ps, port skew 17.7 ps against 41.65; insertion 261.1 ps at SS (mean of the port registers) | closing-fast-4 |
+| control clock | 600 MHz, clk / 2 | timed as a related clock; met | closing-fast-4 |
+| size | about 50,000 placed cells, 20 SRAMs | 46,516 logic cells after synthesis, 64,707 at sign-off (no fill or tap); 20 SRAMs | closing-fast-4 |
+| RTL | release 1.0's, NUM_DIRECTIONS 7 | unchanged: no path class needed an RTL change; on the closing run every class keeps +31 ps or more (`runs/fast_grade.rst`) | closing-fast-4 |
+| outline | 706.32 x 144.72 um die | 102,218.6 um2, the 1.1 GHz grade's outline; 53.7% at sign-off | closing-fast-4 |
+| SLVT share | at most 28% of cells | 18.9% (12,216 of 64,707 cells), routed; the clock tree is SLVT by design | closing-fast-4 |
+| static IR drop | within 3% a rail | 1.99% on VDD (13.9 mV), 1.87% on VSS (13.1 mV), estimate | closing-fast-4 |
+| power | none set | 131.8 mW at TT on the workload at 1.2 GHz, 100.7 mW of it from the SRAMs' views, estimate | closing-fast-4 |
+| LVS | clean | no open, short or port fault | closing-fast-4 |
+| routing | clean | no marker, open or short; 638,054 um of signal wire | closing-fast-4 |
+| DRC | no class beyond a stock block's | M4.W.5 only: 218 markers in the sample (open) | closing-fast-4 |
+| slew | 0.32 ns | no pin over (worst 0.249 ns) | closing-fast-4 |
+| slew at the SRAM inputs | the macro views' 227 ps (not a sign-off item) | none over on 980 pins; worst 102.2 ps (`make macro_pin_slew GRADE=fast`) | closing-fast-4 |
+| global-route overflow | none | 6 gcell edges over the adjusted capacity after the stage's repairs, all with free tracks; the router ends with no marker | closing-fast-4 (flow, as trial sram-slew-2) |
+| throughput, latencies | 2 pixels a cycle; 3 line times + 48; metadata 4 | 2.000; 3 line times + 34; 4, RTL and routed netlist | closing-fast-4 (bench, gatesim) |
+| bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid | pass | all pass (lines 97.5%, branches 97.2%, mutants 100%) | closing-fast-4 |
+| scan shift, routed netlist | every chain shifts | 8 chains of 1,350 to 1,351 flops pass | closing-fast-4 |
+| hand-off views | checked against the layout | 21 of 21 checks pass (`make handoff GRADE=fast`) | closing-fast-4 |
+| bus plan | routed slack per segment | every segment meets; tightest setup +82.0 ps (metadata, west pins to port register), line-buffer stations to macros +226.2 ps, tightest hold +19.8 ps (pixel output, port register to east pins) | closing-fast-4 |
+| four-state netlist simulation, floorplan check | pass | pass; floorplan 63 of 63 | closing-fast-4 |
 
 ## Closed and open
 
@@ -154,12 +163,15 @@ handoff`, with the integration notes in `doc/integration.rst`. For the
 1.2 GHz grade: its locked limits and configuration, the grade's build
 beside the 1.1 GHz one (`GRADE=fast`), the path classes at placement and
 on the routed layout (no RTL change needed), the grade's clock tree (SLVT
-buffers from `BUFx4` up, `ICGx5` gates: port skew 15.2 ps at sign-off
+buffers from `BUFx4` up, `ICGx5` gates: port skew 17.7 ps at sign-off
 against 41.65), the route stage's hold margin at the line buffers (both
-grades; hold closes at the flow's 10 ps margin in closing-fast-1), the
-ECO's setup guard (both grades), timing at every corner in both modes, and
-its hand-off views and own checks (`runs/fast_grade.rst`,
-`runs/hold_estimate.rst`).
+grades), the ECO's setup guard (both grades), the split of far loads off
+the line-buffer nets (1.2 GHz) and the rerouting of any router fault beyond
+the 708 known pin-via patches (both grades), the slew limit of the SRAM
+views written out for the layout's repairs (both grades: no SRAM input over
+227 ps), and the closing runs of both grades on that flow, each SIGNOFF OPEN
+on M4.W.5 alone (`runs/fast_grade.rst`, `runs/closing_run.rst`,
+`runs/hold_estimate.rst`, `runs/sram_pin_slew.rst`).
 
 Open:
 
@@ -171,36 +183,27 @@ Open:
   `runs/sram_pin_access.rst`). It needs a macro view from the memory's owner
   or a reviewed change of the memory arrangement.
 - A release run that passes: `signoff run --release` accepts no open row,
-  so it cannot pass while the M4.W.5 row stands.
-- 1.2 GHz grade, electrical: 2 pins over the slew limit at the far loads of
-  two line-buffer write nets that the SRAM pin pass routed over 148 and
-  176 um of M2. Moving them onto M4 (a trial with M2 and M3 derated in
-  the pin pass) left them at 388.7 and 328.2 ps: each net is one driver for
-  three SRAM pins and a load up to 176 um away, which the route stage's
-  slew repair, working on the global route's estimate, left as it was. The fix, a repair
-  against the routed length, is not made; it reruns both grades
-  (`runs/fast_grade.rst`).
-- 1.2 GHz grade, routing: one V6 cut-spacing marker on one metadata net,
-  left by the main router.
-- Release 1.1 waits for a closing run of the 1.2 GHz grade that passes or
-  is open on M4.W.5 alone.
-- Slew at the line-buffer SRAM inputs, both grades, outside the sign-off's
-  electrical check, which does not count these pins. On the sign-off's SS
-  extraction (`make macro_pin_slew`), 67 of the 636 line-buffer input pins
-  of closing-6 and 125 of closing-fast-1 are over the macro view's
-  `default_max_transition` of 227 ps, which is also the top of its tables'
-  slew range: worst 479.8 ps (`addr_in[9]`, slot 3, even side) and
-  531.3 ps (`wd_in[17]`, slot 2, even side). The response banks' pins stay
-  under it (worst 168.5 and 137.4 ps). The view's setup and hold tables are
-  flat, so the sign-off's timing does not move with this slew; a real
-  macro's would. The route stage's slew repair does not take the view's
-  default as a limit on these pins (closing-fast-1's global route read
-  324.1 ps at `addr_in[8]` of slot 0, odd side, and left it), and the SRAM
-  pin pass routes the address and write nets alone. A trial with the limit
-  written into a run-time copy of the view took every line-buffer input
-  under 113.5 ps on the global route's estimate (161 buffers), not yet
-  routed (`runs/sram_pin_slew.rst`). Not fixed: a fix changes the route
-  stage of both grades.
+  so it cannot pass while the M4.W.5 row stands. It was not run on release
+  1.1's layouts.
+- Hold at FF of the 1.2 GHz grade: +9.99 ps at sign-off, 0.01 ps under the
+  flow's 10 ps margin, on a scan link between two configuration registers;
+  the ECO read +10.0 ps on its own extraction. The check passes (it asks
+  for 0 ps).
+- Hold estimate: the route stage adds 44 ps of hold margin at the
+  line-buffer clock pins against a global-route estimate that reads the
+  SRAM write inputs' hold too high, by up to 43.6 ps where first measured
+  and by 31.7 to 52.4 ps on closing-fast-1 (`runs/hold_estimate.rst`,
+  `runs/fast_grade.rst`). The estimate itself is not corrected; the ECO
+  stage closes the rest on the routed extraction.
+- The 1.1 GHz grade's SLVT share rose from 7.6% (closing-6) to 13.5%
+  (closing-8) with the SRAM input fix; which stage chose the added SLVT
+  cells was not traced. Both grades stay within the 28% cap.
+- The 1.2 GHz grade's clock tree keeps about 3 levels below the clock
+  gates; a tree with fewer levels there and an own trunk along the strip
+  were not tried (`runs/fast_grade.rst`).
+- Global routing leaves a few gcell edges over the adjusted capacity after
+  its repairs (12 on the 1.1 GHz grade, 6 on the 1.2 GHz grade), all with
+  free tracks; detailed routing ends with no marker on both.
 
 ## Layout
 
@@ -253,18 +256,19 @@ variant `fast`), and the 1.2 GHz grade's own flow settings stand in
 The layout beyond placement runs outside CI. `make final` builds the clock
 trees, both routing passes, the ECO stage (`flow/eco.tcl`: extraction and a
 hold fix by Vt swaps on the routed database), the final database, its
-extraction and the GDS in `build/flow/` (47 minutes from synthesis for
-closing-5, 40 of them in the SRAM pin pass on 8 threads). A
+extraction and the GDS in `build/flow/` (17 minutes from synthesis for
+closing-8 and for closing-fast-4, each beside the other on a 15-core
+machine; 47 minutes for closing-5 on an older machine). A
 stage runs again only when the content of a file that it reads changes:
 the flow reads its scripts through copies in `build/flow/src/` that are
 replaced only then. `make handoff` writes the hand-off views into
 `build/handoff/` and `make bus_slack` times the bus plan's segments.
 `make signoff` does all of this from a clean checkout, runs the sign-off
-command (99 minutes on 12 threads for closing-5), then our own checks on
+command (45 minutes on 12 threads for closing-fast-4, 53 for closing-8), then our own checks on
 the routed design (the scan shift simulation, the Vt share, the four-state
 simulation and the floorplan check), the hand-off views and the bus slack,
-and exits with the sign-off's status. It took 2 hours 29 minutes for
-closing-5.
+and exits with the sign-off's status. It took 64 minutes for
+closing-fast-4.
 
 Reports for closing work, each on one grade's build: `make grt` stops
 after global routing, to judge a change there; `make path_classes` sorts a
