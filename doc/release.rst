@@ -13,7 +13,7 @@ NUM_DIRECTIONS = 7), floorplan, outline, SRAM placement, pin order, bus
 stations and power grid, with ``clk`` at 833 ps and ``ctrl_clk`` at
 1,666 ps. The 1.1 GHz grade stays the default build and is rebuilt and
 signed off again on the flow that both grades now share. Release 1.1 is
-the commit whose subject begins "Release 1.1". Its layouts are those of
+commit fe1e6c2, whose subject begins "Release 1.1". Its layouts are those of
 closing-8 (1.1 GHz) and closing-fast-4 (1.2 GHz), both ``make signoff``
 runs from clean clones of commit 96b2972, whose build files are those of
 the flow commit 064f60d; the commits after it change documents and run

@@ -19,8 +19,7 @@ tall. The same RTL, floorplan and memories make a 1.2 GHz speed grade
 ## Status
 
 Neither grade is signed off: both end SIGNOFF OPEN, with drc open on the
-M4.W.5 row of `signoff/pending` alone, which is the verdict that the
-specification's closing runs ask for. Release 1.1 (below) carries both.
+M4.W.5 row of `signoff/pending` alone. Release 1.1 (below) carries both.
 
 - **1.1 GHz grade (`jialing_hdr`): SIGNOFF OPEN on closing-8, drc open on
   M4.W.5 alone.** Closing-8 is `make signoff` from a clean clone of commit
@@ -56,14 +55,15 @@ stacks' M4 patch (closing-3, stopped after global route; 59356ff), and a hold
 miss of 3.9 ps at FF on two SRAM inputs that the ECO's Vt swaps could not
 reach (closing-4, stopped in sign-off; 0e58c0b). The 1.2 GHz grade's
 closing-fast-1 failed on two slew pins at far line-buffer loads and one
-router fault (fixed in 550922d), closing-fast-2 and -3 confirmed that fix,
+router fault (fixed in 550922d), closing-fast-3 confirmed that fix
+(closing-fast-2 was cut off),
 and the slew at the SRAM inputs, which the sign-off does not count, was
 fixed for both grades in 064f60d (`runs/sram_pin_slew.rst`).
 
 Releases are named by commit. Release 1.0 is commit b695b46, with
 closing-5's layout and views. Release 1.1 adds the 1.2 GHz grade and
-carries closing-8's and closing-fast-4's layouts; it is the commit whose
-subject begins "Release 1.1" (`doc/release.rst`). A release run
+carries closing-8's and closing-fast-4's layouts; it is commit fe1e6c2, whose subject begins "Release 1.1"
+(`doc/release.rst`). A release run
 (`signoff run --release`) cannot pass on either grade, because it accepts
 no open row and M4.W.5 stays open (`runs/closing_run.rst`).
 
