@@ -48,9 +48,11 @@ test_scan_shift:
 	! $(SCAN_SHIFT) --def $(SIM_WORK)/test_scan_shift/missing.def --work $(SIM_WORK)/test_scan_shift \
 	    > $(SIM_WORK)/test_scan_shift/missing.log
 	grep "FAIL, .*no such DEF" $(SIM_WORK)/test_scan_shift/missing.log
-	! $(SCAN_SHIFT) --def $(SIM_DEF) --work $(SIM_WORK)/test_scan_shift --timeout 2 \
-	    > $(SIM_WORK)/test_scan_shift/timeout.log
-	grep "timed out" $(SIM_WORK)/test_scan_shift/timeout.log
+	# A simulator that never ends, on the netlist that the first case wrote,
+	# so that the time-out does not hang on how fast this machine simulates.
+	! $(SCAN_SHIFT) --netlist $(SIM_WORK)/test_scan_shift/netlist.v --work $(SIM_WORK)/test_scan_shift \
+	    --simulator 'sleep 600' --timeout 2 > $(SIM_WORK)/test_scan_shift/timeout.log
+	grep "simulation timed out after 2 s" $(SIM_WORK)/test_scan_shift/timeout.log
 
 test_four_state:
 	mkdir -p $(SIM_WORK)/test_four_state
