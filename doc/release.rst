@@ -99,8 +99,8 @@ What was not run
   that the build and the sign-off read are those of 96b2972, from which
   both closing runs were built.
 * No release run (``signoff run --release``) was made on release 1.1's
-  layouts: it allows no open row, so it fails on M4.W.5 as release 1.0's
-  did.
+  layouts: it allows no open row, so it would fail on M4.W.5 as release
+  1.0's did.
 * The sign-off's DRC runs on a sample of 213 of the die's 1,065 windows
   and does not judge the rules that the kit's stock blocks break too.
 * There is no LVS deck for ASAP7; the sign-off traced metal and vias to
