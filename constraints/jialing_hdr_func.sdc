@@ -70,7 +70,8 @@ if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]} {
 }
 
 # NORTH: RESETS
-# Both resets are asynchronous at the port and only clear their two-flop synchronisers.
+# Both resets are asynchronous at the port and clear only their two-flop synchronisers,
+# each followed by one register stage whose output resets its domain synchronously.
 # A bound of one core period keeps each clear net short, and the hold check is dropped
 # because no clock launches the port.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]

@@ -61,7 +61,8 @@ set_false_path -from $axi_inputs
 set_false_path -to $axi_outputs
 
 # NORTH: RESETS
-# Both resets are asynchronous at the port and only clear their two-flop synchronisers.
+# Both resets are asynchronous at the port and clear only their two-flop synchronisers,
+# each followed by one register stage whose output resets its domain synchronously.
 # They keep the functional bound of one core period (clk_period, from the grade's period
 # file), which keeps each clear net short, and the
 # hold check is dropped because no clock launches the port.

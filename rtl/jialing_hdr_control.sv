@@ -63,9 +63,14 @@ module jialing_hdr_control (
   input  logic [31:0]  table_rdata
 );
 
+  // The synchroniser's output falls with the port, at any time. One stage on ctrl_clk makes
+  // the assertion synchronous as well, so every flop and clock gate of the domain sees the
+  // reset begin and end at a clock edge.
   logic ctrl_rst;
 
-  assign ctrl_rst = !ctrl_rst_sync_n;
+  always_ff @(posedge ctrl_clk) begin
+    ctrl_rst <= !ctrl_rst_sync_n;
+  end
 
   // SLAVE
   logic        register_write;

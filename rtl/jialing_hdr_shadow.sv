@@ -56,15 +56,18 @@ module jialing_hdr_shadow (
 
   // TAKE
   // The copies load only when the take finds a request or a pending control reset, and the
-  // request wins since it carries the whole new configuration.
+  // request wins since it carries the whole new configuration. While the pulse of a take is
+  // on its way, the control domain has not yet cleared what that take found, so a later take
+  // ignores both flags: its pulse would reach a second control edge and clear a request
+  // written after the first take.
   logic take_request;
   logic take_reset;
   logic load;
   logic load_defaults;
   logic shadow_clock;
 
-  assign take_request = take && update_request;
-  assign take_reset = take && !update_request && reset_pending;
+  assign take_request = take && update_request && !taken_request;
+  assign take_reset = take && !update_request && reset_pending && !taken_reset;
   assign load = take_request || take_reset || rst;
   assign load_defaults = rst || !update_request;
 
@@ -111,7 +114,8 @@ module jialing_hdr_shadow (
 
   // PULSE STRETCHERS
   // Every pulse to the control domain is held for exactly two core cycles, so exactly one
-  // control edge sees it. Two events of one kind within two cycles merge into one longer pulse.
+  // control edge sees it. Two events of one kind within two cycles merge into one longer pulse;
+  // two takes cannot come that close.
   logic [5:0] frame_events_last;
   logic       take_request_last;
   logic       take_reset_last;
