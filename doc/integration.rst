@@ -311,19 +311,19 @@ reset           first edge that accepts           what the reset does alone
                                                   line buffers and the response table keep
                                                   their contents; software must set
                                                   ``UPDATE.request`` to resume
-``ctrl_rst_n``  n + 2, the third edge             returns the registers to their reset
-                (synchroniser only)               values, clears ``UPDATE.request``, sets
-                                                  ``STATUS.reset_pending`` and drops
+``ctrl_rst_n``  n + 3, the fourth edge            returns the registers to their reset
+                (synchroniser and one             values, clears ``UPDATE.request``, sets
+                register stage)                   ``STATUS.reset_pending`` and drops
                                                   ``irq``; the AXI ready outputs are low
-                                                  from the cycle the port falls; the core
-                                                  finishes its frame and takes the reset
-                                                  values at the next frame start
+                                                  from the first ``ctrl_clk`` edge after
+                                                  the port falls; the core finishes its
+                                                  frame and takes the reset values at the
+                                                  next frame start
 ==============  ================================  =========================================
 
 A beat or AXI request at the edge before the first accepting edge is not
-taken. When both resets rise together the control domain leaves reset one
-edge before the core, so ``CORE_RESET`` reads 1 after power-up, and software
-clears it during start-up. The one-period bound of each reset to its
+taken. When both resets rise together the core leaves reset first, so
+``CORE_RESET`` reads 0 after power-up. The one-period bound of each reset to its
 synchroniser left 868.1 ps of recovery slack at SS on ``rst_n`` and
 857.1 ps on ``ctrl_rst_n`` on closing-5. The sign-off reports the smaller,
 and our own timing (see Port timing) gives both.

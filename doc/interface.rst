@@ -101,16 +101,17 @@ shadows copied, so settings never change under beats in flight. A frame-start
 beat that finds a frame still running ends that frame in error (FRAME_SHORT
 or FRAME_EARLY, never LINE_SHORT) and is itself dropped; the core takes the
 next frame start after frame done. A frame-start beat while an ended frame is
-still draining is dropped with FRAME_EARLY.
+still draining is dropped with FRAME_EARLY and does not move frame done.
 
 ==============  =====================================================================
 error           condition
 ==============  =====================================================================
 LINE_SHORT      a cycle without a beat, or a line-start beat without frame start,
                 before the current line has its W/2 beats
-LINE_LONG       a beat without line start after the current line has its W/2 beats
-HBLANK_SHORT    a line-start beat while the internal beats of the last line are
-                still being issued
+LINE_LONG       a beat without line start after the current line has its W/2 beats,
+                in rows 0 to H - 2
+HBLANK_SHORT    a line-start beat while the internal beats of the previous line
+                are still being issued, in rows 0 to H - 2
 FRAME_SHORT     a frame-start beat before the current frame has H rows
 FRAME_EARLY     a frame-start beat after the H rows but before frame done (during
                 the flush or while the last beats are in flight)
@@ -159,8 +160,21 @@ strobes) lies outside a field's range (WIDTH, HEIGHT, RATIO) completes with
 SLVERR and no effect. The range is checked on the field's value after the
 strobes, so bits outside the field play no part. Writes to ID and STATUS, and any access to an address
 that is not in the map, complete with SLVERR and no effect; such reads return
-0. Byte strobes apply to every register; a byte whose strobe is low keeps its
+0. A write to an address outside the map completes like a register write.
+Byte strobes apply to every register; a byte whose strobe is low keeps its
 value.
+
+STATUS shows levels of the core and of control, and a read sees each as it
+stands before its accepting edge. After both resets it reads 0x11.
+
+* ``frame_active`` rises, and ``table_open`` falls, at the third core edge
+  after the frame-start beat is sampled. Both change back at the frame-done
+  edge.
+* ``enabled`` changes at the second core edge after the beat that takes the
+  shadows.
+* ``core_in_reset`` is 1 from the first ``clk`` edge after ``rst_n`` falls to
+  edge n + 2 after it rises (see Resets).
+* ``reset_pending`` is set by a control reset and cleared by the next take.
 
 Update and shadows
 ~~~~~~~~~~~~~~~~~~
@@ -169,8 +183,12 @@ Software writes the shadowed registers, then sets ``UPDATE.request``. At the
 next frame-start beat that finds the core idle, the core copies all of them at
 once, and the frame that this beat starts runs on the new copies if their
 enable bit is set. The
-request bit then clears and ``UPDATE_DONE`` is set. Writing 1 to the request
-bit while it is set has no effect; writing 0 never clears it.
+request bit then clears and ``UPDATE_DONE`` is set. A frame-start beat sampled
+at edge f takes a request performed up to edge f + 1; ``UPDATE_DONE`` follows
+at the first control edge at least three core edges after f. A frame-start
+beat that comes before ``UPDATE.request`` reads 0 again takes nothing, so a
+request set after a take waits for a later frame start. Writing 1 to the
+request bit while it is set has no effect; writing 0 never clears it.
 
 A control reset sets ``STATUS.reset_pending``. At the next frame start without
 a request the core takes the reset values (so it is disabled). A request set
@@ -188,7 +206,9 @@ Interrupt
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It is a
 register on ``ctrl_clk``. A core event sets its bit, and ``irq`` rises with
 it, at the first control edge that is at least two core edges after the
-event (for FRAME_DONE, after the frame-done edge). A STATUS read accepted at
+event (for FRAME_DONE, after the frame-done edge; for an error, at least five
+core edges after the edge that samples the offending beat or finds it
+missing). A STATUS read accepted at
 the frame-done edge still shows the frame active. A status bit that is set in the same cycle as
 software clears it stays set.
 
@@ -199,8 +219,8 @@ The table is not double-buffered. The load window is open (``STATUS
 .table_open``) while the core is out of reset and no frame is active: from
 the frame-done event of the last frame started to the next accepted frame
 start (it closes three core cycles after that frame start is sampled), and at
-any time while the core is disabled. A frame is active from its
-accepted frame start to its frame-done event.
+any time while the core is disabled. A frame is active from the third core
+edge after its frame start is sampled to its frame-done event.
 
 * A write inside the load window goes to both lanes' copies and completes
   with OKAY. A write outside it, or with ``axi_wstrb`` other than 0xF,
@@ -226,13 +246,15 @@ domain is out of reset; AW and W may come in either order or together. A
 register write is performed at the first control edge after both are held,
 and ``axi_bvalid`` rises at that edge. ``axi_arready`` is high while no read is
 in progress and the control domain is out of reset. A register read takes its
-data at the edge that accepts it. A table access found with the core in reset
+data at the edge that accepts it, and ``axi_rvalid`` rises at that edge, as
+for a table read found with the core in reset. A table access found with the core in reset
 (a read when it is accepted, a write when it is performed) completes with
 SLVERR and read data 0.
 
 * A register read returns the value before any write that is performed in the
   same cycle as the read is accepted.
 * Table accesses go through one bridge in the order they were accepted; a
+  write counts as accepted when both its address and its data are held, and a
   write and a read accepted in the same cycle are served write first.
 * Read and write channels are otherwise independent.
 
@@ -257,19 +279,18 @@ port rises.
 ==========  =====================================  =======================================
 domain      first edge that accepts a transfer      reason
 ==========  =====================================  =======================================
-control     n + 2 (the third edge)                  synchroniser only
+control     n + 3 (the fourth edge)                 synchroniser and one register stage
 core        n + 3 (the fourth edge)                 synchroniser and one distribution stage
 ==========  =====================================  =======================================
 
 A beat or AXI request at the edge before is not accepted. The AXI ready
-outputs are low from the cycle in which ``ctrl_rst_n`` falls until the control
-domain accepts again. The core logic is in reset from the second rising edge
+outputs are low from the first ``ctrl_clk`` edge after ``ctrl_rst_n`` falls
+until the control domain accepts again. The core logic is in reset from the second rising edge
 of ``clk`` after ``rst_n`` falls, so ``pix_out_valid`` and ``meta_out_valid``
 are low after that edge.
 
-When both resets rise together the control domain leaves reset one edge
-before the core, so ``CORE_RESET`` reads 1 after power-up; software clears it
-during start-up.
+When both resets rise together the core leaves reset first, so
+``CORE_RESET`` reads 0 after power-up.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -290,4 +311,7 @@ The registers return to their reset values, ``UPDATE.request`` to 0,
 ``STATUS.reset_pending`` to 1 and ``irq`` falls. AXI accepts nothing while
 the control domain is in reset. The core finishes the current frame with its
 shadow copies and takes the reset values (disabled) at the next frame start,
-unless software has set the request bit by then.
+unless software has set the request bit by then. A frame start sampled no
+later than the first ``ctrl_clk`` edge after ``ctrl_rst_n`` falls runs on the
+copies or the request that it finds, and a later one takes the reset values.
+A fall just before a ``ctrl_clk`` edge may count only at the next one.

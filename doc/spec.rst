@@ -418,8 +418,11 @@ Shadows
 On ``take_shadows`` the core side of control loads every register value if
 ``update_request`` is set and pulses ``taken_request``; otherwise, if
 ``reset_pending`` is set, it loads the reset values and pulses
-``taken_reset``. Both pulses last two core cycles. A core reset loads the
-reset values.
+``taken_reset``. Both pulses last two core cycles. A take is ignored while the
+previous take's pulse is high, because the control domain has not yet cleared
+what that take found, and a longer pulse would reach a second control edge
+and clear a request written after the take. A core reset loads the reset
+values.
 
 Table bridge
 ~~~~~~~~~~~~
@@ -597,10 +600,14 @@ Resets
 Each reset port is synchronised in its own domain by a two-flop synchroniser
 with asynchronous clear (``jialing_hdr_reset_sync``), the only flops of the
 block with an asynchronous reset, because ASAP7 has no scan flop with one.
-The core reset then passes one distribution register, so it has a whole cycle
-to spread along the strip; the control reset drives its small domain directly
-and gates the AXI ready outputs, which therefore fall as soon as the port
-falls. All other flops that need a reset use it synchronously.
+Each synchroniser then drives one register on its own clock. The core's is a
+distribution register, so the reset has a whole cycle to spread along the
+strip. The control domain's register makes the assertion synchronous as well.
+That reset also enters the clock-gate enables of the register lanes, and a
+fall of the port close to a ``ctrl_clk`` edge must not reach some flops at
+that edge and others one edge later. The AXI ready outputs therefore fall at
+the first control edge after the port falls. All other flops that need a
+reset use it synchronously.
 
 Clock gating
 ~~~~~~~~~~~~
