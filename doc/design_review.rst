@@ -75,8 +75,8 @@ First review
      - The two-flop synchroniser releases reset two edges after the port
        rises, so a beat at the next edge is dropped.
      - medium
-     - The interface states the first accepting edge of each domain (n + 2
-       control, n + 3 core).
+     - The interface states the first accepting edge of each domain (n + 3
+       for both).
      - bench ``core_reset``, ``control_reset``
    * - R10
      - Without an end-of-line flush the last three pairs of a row leave one

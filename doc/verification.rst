@@ -71,7 +71,10 @@ core_reset      core reset alone in mid-traffic; first accepting edge and the
                 one before; table accesses during and pending at the reset;
                 pixels again after an update request (R3, R9, S1, S2)
 control_reset   control reset alone in mid-traffic; first accepting edge;
-                reset values, reset-pending flag, a request that wins
+                reset values, reset-pending flag, a request that wins; a
+                control reset just after a frame start, at both
+                ``ctrl_clk`` phases, with and without a pending request;
+                an UPDATE write after two takes one and two cycles apart
                 (R9, S2, S3)
 interface       registers, strobes, errors, ordering on one address and in
                 the bridge, isolated pixel and metadata beats, a core reset
@@ -112,10 +115,10 @@ check                       what it holds
                             falling-edge flop in a chain
 ``four_state.py``           the synthesized netlist from all-X in four states:
                             no control output unknown once reset has acted (AXI
-                            readies at once, other control outputs from the
-                            first control edge, core outputs from the second
-                            core edge), and ID reads back; fails on a register
-                            that reset cannot reach
+                            readies from the first control edge, other control
+                            outputs from the second, core outputs from the
+                            second core edge), and ID reads back; fails on a
+                            register that reset cannot reach
 ``vt_share.py``             SLVT at most 28% of cells (taps, fill and macros not
                             counted); fails on a copy one cell over the bar
 ==========================  ====================================================
