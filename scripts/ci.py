@@ -12,6 +12,8 @@ STEPS = [
     ("synthesis", "synth", []),
     ("equivalence", "equiv", ["synthesis"]),
     ("placement", "place", ["synthesis"]),
+    ("placed_equivalence", "equiv_placed", ["placement"]),
+    ("placed_equivalence_fault", "test_equiv_placed", ["placement"]),
     ("early", "early", ["placement"]),
     ("floorplan", "check_floorplan", ["placement"]),
     ("floorplan_fault", "test_check_floorplan", ["placement"]),

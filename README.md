@@ -235,11 +235,12 @@ The test command, which CI runs through `.ci/run`:
 
 It checks the tools and the generated cases, runs the model tests, the bench
 with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`),
-synthesis, equivalence of the netlist with the RTL, placement, the early
-sign-off run on the placed design and the floorplan check of the 1.1 GHz
+synthesis, equivalence of the netlist with the RTL, placement, equivalence
+of the placed netlist with the RTL and its fault case, the early sign-off run
+on the placed design and the floorplan check of the 1.1 GHz
 grade, the lock and design items of the 1.2 GHz grade's configuration
 (`make check_config GRADE=fast`), and ends with a pass and fail count. Single steps are `make bench`, `make synth`,
-`make equiv`, `make place` and `make early`. `make cases` regenerates the
+`make equiv`, `make place`, `make equiv_placed` and `make early`. `make cases` regenerates the
 cases after a change to the model.
 
 Every target builds the 1.1 GHz grade unless `GRADE=fast` selects the
