@@ -93,6 +93,13 @@ Known gaps:
   the row mapping ambiguous; values and counts are.
 * Core-domain R9 is tested with pixel and metadata beats; the core domain
   has no AXI port of its own.
+* The control reset run does not check that the AXI ready outputs stay high
+  between the fall of ``ctrl_rst_n`` and the first control edge, nor the
+  UPDATE_DONE bit of a take whose pulse meets the control reset (the reset
+  clears it).
+* The close-takes cases run on a disabled core, since an enabled one starts
+  a frame at the first take and drops the second beat; the second take is
+  seen only through UPDATE and UPDATE_DONE.
 
 Own checks
 ----------
