@@ -129,3 +129,17 @@ check                       what it holds
 ``vt_share.py``             SLVT at most 28% of cells (taps, fill and macros not
                             counted); fails on a copy one cell over the bar
 ==========================  ====================================================
+
+Equivalence in CI
+-----------------
+
+CI proves two netlists equal to the RTL with ``scan_en`` held at 0 and the
+scan outputs removed: the synthesis netlist (``make equiv``) and the netlist
+written from the placed database (``make equiv_placed``), which holds the
+scan flops, the reset port buffers and placement's repairs. Only a proof
+passes. The fault case (``make test_equiv_placed``) must find a copy of the
+placed netlist with one AND gate of the merge unit turned into an OR gate
+unequal, and must fail on a missing database and on a checker that never
+ends. The proof does not cover the scan path, which the scan shift
+simulation checks, nor the layout after placement, which only the sign-off's
+equivalence check reaches.
