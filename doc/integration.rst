@@ -12,9 +12,10 @@ is ``make signoff`` from a clean checkout of commit 0e58c0b (RTL frozen at
 afb3ec9) with an empty build folder: the whole layout, the full sign-off in
 both modes at SS, TT and FF, our own checks and the hand-off views.
 Closing-2 (commit 9be3878) figures stay only where a comparison helps,
-marked as closing-2's. Release 1.1's closing runs, closing-8 (1.1 GHz) and
-closing-fast-4 (1.2 GHz), are given in the sections "The 1.1 GHz grade in
-release 1.1" and "The 1.2 GHz grade". Figures that rest on the SRAMs'
+marked as closing-2's. Release 1.2's closing runs, closing-9 (1.1 GHz) and
+closing-fast-5 (1.2 GHz), are given in the sections "The 1.1 GHz grade in
+release 1.2" and "The 1.2 GHz grade"; where they differ from closing-5's,
+their figures hold for the delivered views. Figures that rest on the SRAMs'
 typical-only timing and power views are estimates.
 
 Closing-5 is not signed off. Its sign-off verdict is SIGNOFF OPEN: drc is
@@ -507,41 +508,46 @@ frame start, and new settings take effect at the first frame start after
 UPDATE.request is set. After a core reset alone, set UPDATE.request again to
 resume.
 
-The 1.1 GHz grade in release 1.1
+The 1.1 GHz grade in release 1.2
 --------------------------------
 
-Release 1.1 rebuilds the 1.1 GHz grade on the flow that both grades share
-(the route stage's hold margin at the line buffers, the rerouting of
-router faults, the SRAM views' input slew limit in the layout's repairs).
-Its closing run is closing-8 (``make signoff`` from a clean clone of
-commit 96b2972). The figures above this section are release 1.0's
-(closing-5); where closing-8's differ, they are these. The pin order,
-ports, outline, supply pins, scan chains, latencies and software are
-unchanged.
+Release 1.2 rebuilds both grades after the control reset repair of commit
+9c8bff1 (one register stage on the control domain's reset, and a take that
+clears only the request that it copied), on the flow that release 1.1
+shares between them. Its 1.1 GHz closing run is closing-9 (``make signoff``
+in a clone of commit 4d817b5). The figures above this section are release
+1.0's (closing-5); where closing-9's differ, they are these. The pin order,
+ports, outline, supply pins, scan chain lengths, latencies and software are
+unchanged; the control domain's first accepting edge and the edge at which
+the AXI ready outputs fall are those of Clocks and resets.
 
 ===============================  ===================  ===================  ================================
-figure                           closing-8            closing-5            source
+figure                           closing-9            closing-5            source
 ===============================  ===================  ===================  ================================
-``clk`` insertion, SS/TT/FF      358.0/264.6/212.1    350.5/259.9/208.6    sign-off clocks (port-register
+``clk`` insertion, SS/TT/FF      334.0/247.5/199.2    350.5/259.9/208.6    sign-off clocks (port-register
                                                                            mean), ps
-``ctrl_clk`` insertion           374.1/270.9/211.4    367.5/267.2/209.1    as above, ps
-``clk`` port skew, SS/TT/FF      36.1/22.5/14.5       39.4/26.6/18.9       sign-off clocks, ps (limit 45.45)
-``ctrl_clk`` port skew           12.2/8.8/6.8         11.3/7.9/6.8         sign-off clocks, ps
-setup, worst, SS                 +47.4 ps             +37.3 ps             sign-off slack
+``ctrl_clk`` insertion           343.0/249.1/194.7    367.5/267.2/209.1    as above, ps
+``clk`` port skew, SS/TT/FF      21.7/12.9/8.8        39.4/26.6/18.9       sign-off clocks, ps (limit 45.45)
+``ctrl_clk`` port skew           7.9/4.5/3.5          11.3/7.9/6.8         sign-off clocks, ps
+setup, worst, SS                 +44.6 ps             +37.3 ps             sign-off slack
 hold, worst, FF                  +10.0 ps             +7.5 ps              sign-off slack
-power at TT (estimate)           120.4 mW             120.4 mW             sign-off power
+power at TT (estimate)           120.5 mW             120.4 mW             sign-off power
 static drop VDD / VSS            1.83% / 1.72%        1.83% / 1.72%        sign-off ir (estimate)
 ===============================  ===================  ===================  ================================
 
-Port timing on closing-8 (``make port_timing``; setup at SS, hold at FF):
-``pix_in_*`` +288.1 / +35.7 ps, ``meta_in_*`` +151.1 / +40.2 ps,
-``pix_out_*`` +396.1 / +43.0 ps, ``meta_out_*`` +290.9 / +42.5 ps, AXI
-inputs +316.9 / +11.1 ps, AXI outputs and ``irq`` +682.7 / +50.2 ps, and
-``scan_in`` hold in the functional mode +19.5 ps. Without the input
-driver, as the timing models are written, the FF session reports +4.7 ps
-of hold from ``axi_bready`` and +9.1 ps from ``scan_in[1]``. The chip
-balances its tree to closing-8's insertion delays when it takes release
-1.1's views of this grade.
+Port timing on closing-9 (``make port_timing``; setup at SS, hold at FF):
+``pix_in_*`` +305.3 / +25.7 ps, ``meta_in_*`` +161.8 / +23.6 ps,
+``pix_out_*`` +425.5 / +41.8 ps, ``meta_out_*`` +287.1 / +45.7 ps, AXI
+inputs +294.1 / +15.3 ps, AXI outputs and ``irq`` +567.8 / +53.0 ps, and
+``scan_in`` hold in the functional mode +11.9 ps. The ready outputs now
+come from the control reset's register, which sets the AXI outputs' worst
+setup. The reset bounds of one period left 883.2 ps on ``rst_n`` and
+758.5 ps on ``ctrl_rst_n`` at SS. Without the input driver, as the timing
+models are written, the FF session reports +7.8 ps of hold from
+``axi_araddr[9]`` and -1.6 ps from ``scan_in[1]``, so the chip's scan
+inputs must not arrive earlier than its constraints' driver would make
+them. The chip balances its tree to closing-9's insertion delays when it
+takes release 1.2's views of this grade.
 
 The 1.2 GHz grade
 -----------------

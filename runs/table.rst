@@ -562,3 +562,35 @@ run's DEF (``layout_placed.png`` at 1,200 px; ``layout_routed.png`` at
      - deck M4.W.5 206 (sample); routing check no marker; no slew pin
        over (worst 230.5 ps); SRAM inputs worst 124.8 ps
      - ``closing_run.rst``
+   * - closing-fast-5
+     - flow of 9c8bff1, sign-off on d1a9318, 1.2 GHz grade
+     - ``make synth place final GRADE=fast`` in an empty clone, then ``make
+       signoff GRADE=fast``: routed, final database, full sign-off (SIGNOFF
+       OPEN, drc open on M4.W.5 alone), own checks, hand-off, bus slack
+     - 7
+     - 66,222 at sign-off
+     - 9,350.7
+     - +42.8 (sign-off, SS)
+     - 0
+     - +9.29 FF (sign-off)
+     - 11 tracks (6 edges over the adjusted capacity after repairs, all
+       with free tracks)
+     - deck M4.W.5 198 (sample); routing check no marker; no slew pin
+       over (worst 228.4 ps)
+     - ``control_reset.rst``
+   * - closing-9
+     - flow of 9c8bff1, sign-off on 4d817b5, 1.1 GHz grade
+     - ``make synth place final`` in an empty clone, then ``make
+       signoff``: routed, final database, full sign-off (SIGNOFF OPEN, drc
+       open on M4.W.5 alone), own checks, hand-off, bus slack
+     - 7
+     - 67,006 at sign-off
+     - 9,452.2
+     - +44.6 (sign-off, SS)
+     - 0
+     - +10.0 FF (sign-off)
+     - 8 tracks (5 edges over the adjusted capacity after repairs, all
+       with free tracks)
+     - deck M4.W.5 218 (sample); routing check no marker; no slew pin
+       over (worst 239.1 ps); SRAM inputs worst 125.8 ps
+     - ``control_reset.rst``
