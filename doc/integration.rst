@@ -557,10 +557,10 @@ The 1.2 GHz grade (level ``jialing_hdr_fast``) is the same block with
 order, outline, floorplan, SRAM placement, supply pins and port budgets in
 ps. ``make handoff GRADE=fast`` writes its views into
 ``build/handoff_fast/`` (same names and kinds as above), and our view check
-passed 21 of 21 on closing-fast-4's. Its clock tree is built of SLVT
-buffers, and its clock gates are ``ICGx5_ASAP7_75t_L``. Its closing run is
-closing-fast-4 (``make signoff GRADE=fast`` from a clean clone of commit
-96b2972), which is not signed off: like the 1.1 GHz grade it is open on
+passed 21 of 21 on closing-fast-5's. Its clock tree is built of SLVT
+buffers, and its clock gates are ``ICGx5_ASAP7_75t_L``. Its closing run in
+release 1.2 is closing-fast-5 (the flow of commit 9c8bff1 and ``make
+signoff GRADE=fast`` on commit d1a9318), which is not signed off: like the 1.1 GHz grade it is open on
 M4.W.5 alone (see Sign-off state and open items). Paths through the
 SRAMs, power and drop rest on the SRAMs' typical-only views and are
 estimates.
@@ -568,55 +568,56 @@ estimates.
 =============================  ========  ========  ========  ================================
 figure                         SS        TT        FF        run
 =============================  ========  ========  ========  ================================
-``clk`` insertion delay        261.1 ps  200.1 ps  167.4 ps  closing-fast-4, sign-off clocks
-``ctrl_clk`` insertion delay   273.8 ps  201.5 ps  160.2 ps  closing-fast-4, sign-off clocks
-``clk`` port skew              17.7 ps   13.6 ps   11.3 ps   closing-fast-4, sign-off clocks
-``ctrl_clk`` port skew         7.3 ps    5.2 ps    4.0 ps    closing-fast-4, sign-off clocks
+``clk`` insertion delay        283.7 ps  218.9 ps  185.0 ps  closing-fast-5, sign-off clocks
+``ctrl_clk`` insertion delay   285.6 ps  211.2 ps  168.6 ps  closing-fast-5, sign-off clocks
+``clk`` port skew              17.4 ps   8.0 ps    7.6 ps    closing-fast-5, sign-off clocks
+``ctrl_clk`` port skew         3.4 ps    2.3 ps    2.7 ps    closing-fast-5, sign-off clocks
 =============================  ========  ========  ========  ================================
 
 The insertion delays are the mean clock arrival at the port registers, as
 the sign-off's clocks check gives it. The sign-off bounds the port skew at
 41.65 ps for ``clk`` and 83.3 ps for ``ctrl_clk`` at this grade. The chip
 balances its tree to these insertion delays, which are not the 1.1 GHz
-grade's.
+grade's, nor closing-fast-4's of release 1.1.
 
-Port timing, from ``make port_timing GRADE=fast`` on closing-fast-4 (the
+Port timing, from ``make port_timing GRADE=fast`` on closing-fast-5 (the
 sessions of Port timing above; setup at SS, hold at FF). Its worst setup
-path, +31.69 ps from the window to a direction cost of lane 1, equals the
-sign-off's:
+path, +42.78 ps from a response bank's read data to lane 0's radiance step,
+equals the sign-off's:
 
 =========================  ========  ==========  ==========  ==========
 interface                  clock     budget      setup       hold
 =========================  ========  ==========  ==========  ==========
-``pix_in_*`` (west)        clk       320 ps in   +214.4 ps   +28.7 ps
-``meta_in_*`` (west)       clk       450 ps in   +84.3 ps    +38.7 ps
-``pix_out_*`` (east)       clk       320 ps out  +341.1 ps   +41.2 ps
-``meta_out_*`` (east)      clk       450 ps out  +217.4 ps   +43.5 ps
-AXI inputs (north)         ctrl_clk  900 ps in   +194.9 ps   +10.1 ps
-AXI outputs and ``irq``    ctrl_clk  900 ps out  +523.8 ps   +56.6 ps
+``pix_in_*`` (west)        clk       320 ps in   +249.0 ps   +27.9 ps
+``meta_in_*`` (west)       clk       450 ps in   +106.4 ps   +28.1 ps
+``pix_out_*`` (east)       clk       320 ps out  +351.2 ps   +43.3 ps
+``meta_out_*`` (east)      clk       450 ps out  +208.8 ps   +39.7 ps
+AXI inputs (north)         ctrl_clk  900 ps in   +237.2 ps   +10.3 ps
+AXI outputs and ``irq``    ctrl_clk  900 ps out  +497.1 ps   +52.2 ps
 (north)
-``scan_in`` (north)        clk       shift       not timed   +12.6 ps
+``scan_in`` (north)        clk       shift       not timed   +9.3 ps
 =========================  ========  ==========  ==========  ==========
 
-The tightest functional input hold, +10.1 ps on ``axi_wdata[19]`` at FF,
+The tightest functional input hold, +10.3 ps on ``axi_wdata[18]`` at FF,
 leaves the chip's AXI fabric as little room as at the 1.1 GHz grade. The
-reset bounds of one period left 780.4 ps on ``rst_n`` and 772.1 ps on
-``ctrl_rst_n`` at SS. Without the input driver, as the timing models are
-written, the FF session reports +0.76 ps of hold from ``axi_araddr[9]``
-and +3.8 ps from ``scan_in[3]``, so the chip's AXI read address and scan
-inputs must not arrive earlier than its constraints' driver would make
-them.
+``scan_in[1]`` hold of +9.3 ps is the grade's worst hold in the sign-off
+too. The reset bounds of one period left 795.8 ps on ``rst_n`` and
+773.0 ps on ``ctrl_rst_n`` at SS. Without the input driver, as the timing
+models are written, the FF session reports +3.7 ps of hold from
+``axi_wdata[18]`` and -5.6 ps from ``scan_in[1]``, so the chip's AXI write
+data and scan inputs must not arrive earlier than its constraints' driver
+would make them.
 
 Power and drop at full rate (one 8,192 x 8 frame, two pixels a cycle at
 1.2 GHz, the SRAMs' analysis figures of 2.19 and 0.88 mW), from the
-sign-off on closing-fast-4: 131.8 mW at TT (estimate), 100.7 mW of it from
-the SRAMs' views and 2.8 mW of leakage; static drop 1.989% on VDD
-(13.9 mV, at lane 0's bank 2) and 1.875% on VSS (13.1 mV, at lane 1's bank
-0), both estimates, which leaves 1.01% on VDD and 1.13% on VSS of the 3%
+sign-off on closing-fast-5: 132.3 mW at TT (estimate), 100.7 mW of it from
+the SRAMs' views and 2.8 mW of leakage; static drop 2.002% on VDD
+(14.0 mV, at lane 0's bank 2) and 1.886% on VSS (13.2 mV, at lane 1's bank
+0), both estimates, which leaves 0.99% on VDD and 1.11% on VSS of the 3%
 budget for the chip's own drop. No SRAM input is over its view's 227 ps
-slew on the sign-off's SS extraction (worst 102.2 ps, ``make
+slew on the sign-off's SS extraction (worst 101.3 ps, ``make
 macro_pin_slew GRADE=fast``). Fixed latencies in cycles, throughput, scan
-chains and software are those of the 1.1 GHz grade (closing-fast-4's
+chains and software are those of the 1.1 GHz grade (closing-fast-5's
 bench on the RTL and the routed netlist recorded 3 line periods plus 34
 cycles, 4 cycles of metadata latency and 2.000 pixels a cycle; its 8
 chains shifted on the routed netlist).
@@ -636,8 +637,8 @@ kit has no antenna rules). drc is open on the one row of
 ``signoff/pending``, so the verdict is OPEN and not FAIL. The hand-off check
 on closing-5's views passed 21 of 21.
 
-Release 1.1's closing runs are not signed off either. Closing-8 (the
-1.1 GHz grade) and closing-fast-4 (the 1.2 GHz grade) ended with:
+Release 1.2's closing runs are not signed off either. Closing-9 (the
+1.1 GHz grade) and closing-fast-5 (the 1.2 GHz grade) ended with:
 
 ::
 
@@ -645,10 +646,10 @@ Release 1.1's closing runs are not signed off either. Closing-8 (the
     SIGNOFF OPEN jialing_hdr_fast (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Timing, electrical and routing passed on both, in both modes at every
-corner; drc is open on the same M4.W.5 row (206 and 218 markers in their
-samples). The hold at FF of closing-fast-4, +9.99 ps on a scan link
-between two configuration registers, passes the check and lies 0.01 ps
-under the flow's 10 ps target. The items below are closing-5's.
+corner; drc is open on the same M4.W.5 row (218 and 198 markers in their
+samples). The hold at FF of closing-fast-5, +9.29 ps from the ``scan_in[1]``
+port, passes the check and lies 0.71 ps under the flow's 10 ps target. The
+items below are closing-5's.
 
 * **Scan enable slew, fixed.** Closing-2's electrical check failed at SS in
   both modes on 11 pins of one net of the ``scan_en`` buffer tree, up to

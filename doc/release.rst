@@ -4,6 +4,88 @@ Jialing-HDR release notes
 Releases are named by their commit; a tag is not part of the history that
 the repository delivers.
 
+Release 1.2
+-----------
+
+Release 1.2 repairs the control reset and the update request in the RTL and
+rebuilds both grades on release 1.1's flow. The control domain's reset now
+passes one register on ``ctrl_clk`` behind its synchroniser, so it asserts
+at a clock edge as it releases; a frame start sampled before the first
+``ctrl_clk`` edge after ``ctrl_rst_n`` falls runs whole on what it finds,
+and a take ignores the request while the previous take's pulse is high, so
+it clears only the request that it copied (commit 9c8bff1, run record
+"Control reset and close takes"). Release 1.2 is the commit whose subject
+begins "Release 1.2". Its layouts are those of closing-9 (1.1 GHz) and
+closing-fast-5 (1.2 GHz): each flow ran in a clone of 9c8bff1, and the
+sign-off in the same clone brought to 4d817b5 (1.1 GHz) and d1a9318
+(1.2 GHz). The commits after 9c8bff1 change the bench, CI, documents and
+run records, and the bench is the same from 4d817b5 on. Neither grade is signed off,
+because drc stays open on the M4.W.5 row on both.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL (9c8bff1): the control reset's register stage and the take's guard.
+  The control domain first accepts at edge n + 3, as the core does, and its
+  AXI ready outputs fall at the first control edge after ``ctrl_rst_n``
+  falls. Register map, ports, latencies and throughput are unchanged.
+* Bench: the control reset run checks a control reset just after a frame
+  start at both ``ctrl_clk`` phases, with and without a pending request,
+  and an UPDATE write after two takes one and two cycles apart; the
+  four-state check expects the AXI outputs known one control edge later.
+* CI proves the netlist of the placed database equal to the RTL, beside the
+  synthesis netlist, with a fault case (``make equiv_placed``).
+* Interface: the edges of the control reset, of a take and of UPDATE_DONE,
+  the error interrupts' timing, the STATUS levels, and the rows to which
+  LINE_LONG and HBLANK_SHORT apply.
+
+Verdicts and open rows
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    SIGNOFF OPEN jialing_hdr (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN jialing_hdr_fast (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==============================  ==============================  ==============================
+figure                          closing-9 (1.1 GHz)             closing-fast-5 (1.2 GHz)
+==============================  ==============================  ==============================
+verdict                         OPEN: drc on M4.W.5             OPEN: drc on M4.W.5
+setup, func, SS                 +44.6 ps                        +42.8 ps
+hold, worst corner (FF)         +10.0 ps                        +9.29 ps
+slew, SS (limit 320 ps)         passed, worst 239.1 ps          passed, worst 228.4 ps
+routing check                   5 of 5, no marker               5 of 5, no marker
+DRC, M4.W.5 markers (sample)    218 (open)                      198 (open)
+LVS                             no open, short or port fault    no open, short or port fault
+clock port skew, SS             21.7 ps (limit 45.45)           17.4 ps (limit 41.65)
+static drop VDD / VSS           1.83% / 1.72% (estimate)        2.00% / 1.89% (estimate)
+power at full rate, TT          120.5 mW (estimate)             132.3 mW (estimate)
+SLVT share                      7.2%                            16.7%
+hand-off check                  21 of 21                        21 of 21
+==============================  ==============================  ==============================
+
+The one open row of each grade is still M4.W.5 at the line-buffer SRAM
+pins (see Release 1.0 below). The chip balances its trees to closing-9's and
+closing-fast-5's insertion delays ("Integration notes").
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* ``make signoff`` was not run on the release commit itself; the files
+  that the build and the sign-off read are those of 4d817b5 and
+  d1a9318.
+* No release run (``signoff run --release``): it allows no open row, so it
+  would fail on M4.W.5.
+* The 1.2 GHz grade's path classes were not sorted again on
+  closing-fast-5.
+* Without the input driver, as the timing models are written, ``scan_in[1]``
+  reads -1.6 ps (1.1 GHz) and -5.6 ps (1.2 GHz) of hold at FF; the chip's
+  scan inputs must not arrive earlier than the constraints' driver would
+  make them ("Integration notes").
+* The limits of release 1.1's list below hold here too: DRC on a sample of
+  windows, no LVS deck, typical-only SRAM views, equivalence with the RTL
+  not a full proof, timing models of the functional mode only.
+
 Release 1.1
 -----------
 

@@ -172,8 +172,8 @@ SLVT share, routed (our check)         11,075, 16.7%               12,216, 18.9%
 The worst setup path at SS runs from a response bank's read data into lane
 0's radiance step. The worst hold, +9.29 ps at FF in both modes, is from
 the ``scan_in[1]`` port to a scan input in lane 0's direction unit, 0.71 ps
-under the flow's 10 ps margin, which the flow's hold repair does not apply
-to ports; the check asks for 0. Synthesis gave 47,333 cells for this grade
+under the flow's 10 ps margin; the flow's final report read +10.1 ps as the
+worst hold at FF on its own extraction. The check asks for 0. Synthesis gave 47,333 cells for this grade
 (46,721 at closing-fast-4), more than the one flop and few gates of the
 repair account for, so most of the difference is the synthesis run's own
 variation at the tighter period.
