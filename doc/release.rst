@@ -14,8 +14,8 @@ at a clock edge as it releases; a frame start sampled before the first
 ``ctrl_clk`` edge after ``ctrl_rst_n`` falls runs whole on what it finds,
 and a take ignores the request while the previous take's pulse is high, so
 it clears only the request that it copied (commit 9c8bff1, run record
-"Control reset and close takes"). Release 1.2 is the commit whose subject
-begins "Release 1.2". Its layouts are those of closing-9 (1.1 GHz) and
+"Control reset and close takes"). Release 1.2 is commit ffbdecc, whose
+subject begins "Release 1.2". Its layouts are those of closing-9 (1.1 GHz) and
 closing-fast-5 (1.2 GHz): each flow ran in a clone of 9c8bff1, and the
 sign-off in the same clone brought to 4d817b5 (1.1 GHz) and d1a9318
 (1.2 GHz). The commits after 9c8bff1 change the bench, CI, documents and

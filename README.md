@@ -65,8 +65,8 @@ Releases are named by commit. Release 1.0 is commit b695b46, with
 closing-5's layout and views. Release 1.1 adds the 1.2 GHz grade and
 carries closing-8's and closing-fast-4's layouts; it is commit fe1e6c2.
 Release 1.2 repairs the control reset and the update request and carries
-closing-9's and closing-fast-5's layouts; it is the commit whose subject
-begins "Release 1.2" (`doc/release.rst`). A release run
+closing-9's and closing-fast-5's layouts; it is commit ffbdecc, whose
+subject begins "Release 1.2" (`doc/release.rst`). A release run
 (`signoff run --release`) cannot pass on either grade, because it accepts
 no open row and M4.W.5 stays open (`runs/closing_run.rst`).
 
