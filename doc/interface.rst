@@ -247,9 +247,9 @@ register write is performed at the first control edge after both are held,
 and ``axi_bvalid`` rises at that edge. ``axi_arready`` is high while no read is
 in progress and the control domain is out of reset. A register read takes its
 data at the edge that accepts it, and ``axi_rvalid`` rises at that edge, as
-for a table read found with the core in reset. A table access found with the core in reset
-(a read when it is accepted, a write when it is performed) completes with
-SLVERR and read data 0.
+for a table read found with the core in reset. A table access found with the
+core in reset (a read when it is accepted, a write when it is performed)
+completes with SLVERR and read data 0.
 
 * A register read returns the value before any write that is performed in the
   same cycle as the read is accepted.
@@ -285,9 +285,9 @@ core        n + 3 (the fourth edge)                 synchroniser and one distrib
 
 A beat or AXI request at the edge before is not accepted. The AXI ready
 outputs are low from the first ``ctrl_clk`` edge after ``ctrl_rst_n`` falls
-until the control domain accepts again. The core logic is in reset from the second rising edge
-of ``clk`` after ``rst_n`` falls, so ``pix_out_valid`` and ``meta_out_valid``
-are low after that edge.
+until the control domain accepts again. The core logic is in reset from the
+second rising edge of ``clk`` after ``rst_n`` falls, so ``pix_out_valid``
+and ``meta_out_valid`` are low after that edge.
 
 When both resets rise together the core leaves reset first, so
 ``CORE_RESET`` reads 0 after power-up.

@@ -97,6 +97,9 @@ Known gaps:
   between the fall of ``ctrl_rst_n`` and the first control edge, nor the
   UPDATE_DONE bit of a take whose pulse meets the control reset (the reset
   clears it).
+* The control reset cases sample the frame start before the port falls. A
+  frame start sampled after the fall, up to the first control edge, which
+  the interface says also runs whole, is not driven.
 * The close-takes cases run on a disabled core, since an enabled one starts
   a frame at the first take and drops the second beat; the second take is
   seen only through UPDATE and UPDATE_DONE.
