@@ -74,8 +74,11 @@ control_reset   control reset alone in mid-traffic; first accepting edge;
                 reset values, reset-pending flag, a request that wins; a
                 control reset just after a frame start, at both
                 ``ctrl_clk`` phases, with and without a pending request;
-                an UPDATE write after two takes one and two cycles apart
-                (R9, S2, S3)
+                an UPDATE write after two takes one and two cycles apart;
+                a fall a quarter cycle after a core edge, with a frame
+                start at the first control edge after it (with and
+                without a request) or one core edge later, at both
+                phases (R9, S2, S3)
 interface       registers, strobes, errors, ordering on one address and in
                 the bridge, isolated pixel and metadata beats, a core reset
                 in a bubble (R2)
@@ -97,12 +100,20 @@ Known gaps:
   between the fall of ``ctrl_rst_n`` and the first control edge, nor the
   UPDATE_DONE bit of a take whose pulse meets the control reset (the reset
   clears it).
-* The control reset cases sample the frame start before the port falls. A
-  frame start sampled after the fall, up to the first control edge, which
-  the interface says also runs whole, is not driven.
 * The close-takes cases run on a disabled core, since an enabled one starts
   a frame at the first take and drops the second beat; the second take is
   seen only through UPDATE and UPDATE_DONE.
+
+Failing check:
+
+* ``reset_pending_cleared_after_window_end`` in the control_reset run. A
+  frame start sampled one core edge after the first control edge that
+  follows the fall takes the reset values, as the interface says, but its
+  pulse reaches the control domain while that domain is still in reset, so
+  ``STATUS.reset_pending`` stays set (STATUS reads 0x11, not 0x01). The
+  next frame start takes the reset values again and clears it. Until the
+  RTL or the interface changes, the run ends in BENCH FAIL, and the
+  sign-off's coverage and mutants checks stop on it.
 
 Own checks
 ----------
