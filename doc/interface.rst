@@ -174,7 +174,8 @@ stands before its accepting edge. After both resets it reads 0x11.
   shadows.
 * ``core_in_reset`` is 1 from the first ``clk`` edge after ``rst_n`` falls to
   edge n + 2 after it rises (see Resets).
-* ``reset_pending`` is set by a control reset and cleared by the next take.
+* ``reset_pending`` is set by a control reset, held while the control
+  domain is in reset, and cleared by the first take after that.
 
 Update and shadows
 ~~~~~~~~~~~~~~~~~~
@@ -193,7 +194,9 @@ request bit while it is set has no effect; writing 0 never clears it.
 A control reset sets ``STATUS.reset_pending``. At the next frame start without
 a request the core takes the reset values (so it is disabled). A request set
 before that frame start wins, since it carries the complete new
-configuration. Either take clears the flag.
+configuration. Either take clears the flag, except a take that reaches the
+control domain while it is still in reset. The flag then stays set, and the
+next frame start takes the reset values again.
 
 A core reset clears the shadow copies to the reset values, so the core is
 disabled afterwards while the registers keep what software wrote.

@@ -104,17 +104,6 @@ Known gaps:
   a frame at the first take and drops the second beat; the second take is
   seen only through UPDATE and UPDATE_DONE.
 
-Failing check:
-
-* ``reset_pending_cleared_after_window_end`` in the control_reset run. A
-  frame start sampled one core edge after the first control edge that
-  follows the fall takes the reset values, as the interface says, but its
-  pulse reaches the control domain while that domain is still in reset, so
-  ``STATUS.reset_pending`` stays set (STATUS reads 0x11, not 0x01). The
-  next frame start takes the reset values again and clears it. Until the
-  RTL or the interface changes, the run ends in BENCH FAIL, and the
-  sign-off's coverage and mutants checks stop on it.
-
 Own checks
 ----------
 
