@@ -71,6 +71,18 @@ readies at control edge 0) and passes with the new ones. The placed
 equivalence proof passes in 12 s; its fault case (an AND gate of the merge
 unit turned into an OR gate) ends NOT-EQUIVALENT.
 
+After the release, the control reset run gained the window's far edge
+(b70bd37, 47527dd): with the port falling a quarter cycle after core edge
+g, a frame start at the first control edge after the fall runs whole, with
+and without a request, and one a core edge later takes the reset values,
+at both phases. A copy with the old unregistered reset fails
+frame_kept_at_window_end and request_kept_at_window_end at both phases,
+and a copy with one more reset register fails frame_dropped_after_window_end.
+The first version expected the late take to clear ``reset_pending``; its
+pulse meets the control domain still in reset, so the flag stays set until
+the next frame start, which takes the reset values again. The interface
+now states that, and the check follows it.
+
 Closing-9 (1.1 GHz)
 -------------------
 

@@ -66,7 +66,10 @@ closing-5's layout and views. Release 1.1 adds the 1.2 GHz grade and
 carries closing-8's and closing-fast-4's layouts; it is commit fe1e6c2.
 Release 1.2 repairs the control reset and the update request and carries
 closing-9's and closing-fast-5's layouts; it is commit ffbdecc, whose
-subject begins "Release 1.2" (`doc/release.rst`). A release run
+subject begins "Release 1.2" (`doc/release.rst`). The commits after it add bench
+cases at the far edge of the control reset window and state in the
+interface that a take during the control reset leaves the reset-pending
+flag set; the RTL, constraints and layout are the release's. A release run
 (`signoff run --release`) cannot pass on either grade, because it accepts
 no open row and M4.W.5 stays open (`runs/closing_run.rst`).
 
