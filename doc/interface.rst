@@ -92,8 +92,10 @@ An error sets its bit in ``IRQ_STATUS`` and ends the current frame at once:
 from the cycle of the error the input unit issues no more beats for it,
 internal ones included, so its output stops after the beats already in
 flight. Frame done (and ``FRAME_DONE``) follows 27 cycles after the last beat
-that was issued, and never less than 4 cycles after the offending beat. The
-core then waits for the next frame start.
+that was issued, and never less than 4 cycles after the offending beat. A
+frame-start beat sampled less than 4 cycles before frame done is FRAME_EARLY
+and leaves frame done where it is. The core then waits for the next frame
+start.
 
 A frame-start beat is taken only when the core is idle: out of reset and
 sampled at or after the frame-done edge of the last frame. Only then are the

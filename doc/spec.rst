@@ -288,9 +288,10 @@ frame at the east port. Times of internal beats count as for real beats: the
 edge at which such a beat would have been sampled at the west port. A frame
 that an error ends has its frame-done event 27 cycles after the last beat
 that was issued for it, real or internal, and never less than 4 cycles
-after the offending beat. Settings are taken only at a frame
-start that is sampled at or after frame done, so they never change under
-beats in flight. The response table's load window opens at frame done (see
+after the offending beat; a frame-start beat sampled less than 4 cycles
+before frame done is FRAME_EARLY and leaves frame done where it is.
+Settings are taken only at a frame start that is sampled at or after frame
+done, so they never change under beats in flight. The response table's load window opens at frame done (see
 the interface).
 
 Pipeline

@@ -103,6 +103,10 @@ Known gaps:
 * The close-takes cases run on a disabled core, since an enabled one starts
   a frame at the first take and drops the second beat; the second take is
   seen only through UPDATE and UPDATE_DONE.
+* No case samples a frame-start beat less than 4 cycles before a whole
+  frame's frame done. There the reference model still puts frame done 4
+  cycles after that beat, where the RTL and the interface leave it where it
+  is.
 
 Own checks
 ----------

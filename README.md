@@ -228,6 +228,10 @@ Open:
 - CI's equivalence of the placed netlist holds `scan_en` at 0, so the scan
   path is checked only by the scan shift simulation; the layout after
   placement is proved equal only in the sign-off.
+- The reference model differs from the RTL and the interface for a
+  frame-start beat sampled less than 4 cycles before a whole frame's frame
+  done: it moves frame done to 4 cycles after that beat. No case drives
+  this (`doc/verification.rst`, known gaps).
 - `make signoff` was not run on the release commit itself; the sign-off
   runs of release 1.2 ran on 4d817b5 and d1a9318, whose build and sign-off
   inputs are the release's.
