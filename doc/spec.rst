@@ -291,8 +291,8 @@ that was issued for it, real or internal, and never less than 4 cycles
 after the offending beat; a frame-start beat sampled less than 4 cycles
 before frame done is FRAME_EARLY and leaves frame done where it is.
 Settings are taken only at a frame start that is sampled at or after frame
-done, so they never change under beats in flight. The response table's load window opens at frame done (see
-the interface).
+done, so they never change under beats in flight. The response table's load
+window opens at frame done (see the interface).
 
 Pipeline
 --------
